@@ -1,0 +1,160 @@
+# Rawang-RPC build
+#
+# Each layout stage runs the router on flow/STAGE.tcl from the repository's root. The script reads
+# flow/settings.tcl and these variables:
+#   FLOW_NETLIST    the synthesized netlist
+#   FLOW_SDC        the functional constraints (FLOW_SDC_SHIFT the shift ones)
+#   FLOW_IN         the previous stage's database (.odb), empty for the first stage
+#   FLOW_OUT        the database that the stage writes (.odb), with a DEF of the same name beside it
+#   FLOW_REPORTS    a folder for the stage's reports
+# A stage is run again only when the content of its inputs changes: scripts, settings, constraints, the
+# previous database and the tools' versions. Results go to $(BUILD)/rawang_rpc, which may be a link.
+
+TOP := rawang_rpc
+BUILD ?= build
+THREADS ?= 4
+D := $(BUILD)/$(TOP)
+
+include tools/tools.mk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+CONFIG := signoff/$(TOP).toml
+
+# Empty builds the lane count of the package.
+LANES ?=
+
+FLOORPLAN_STAGES := floorplan pdn
+PLACE_STAGES := place
+ROUTE_STAGES := cts route finish
+STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
+STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+
+# Checks that CI runs, in order
+CI_STEPS := signoff-function synth floorplan place check equiv signoff-early
+SIGNOFF_FUNCTION := lock,design,bench
+
+export TMPDIR := /tmp
+
+.PHONY: all synth synth-timing floorplan place cts route finish check equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stamp holds the hashes of a step's inputs, and is rewritten only when they change.
+define stamp
+@mkdir -p $(@D)
+@{ $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+hashes = sha256sum $(1)
+
+# synthesis
+synth: $(D)/synth/$(TOP).v
+
+$(D)/synth.inputs: FORCE
+	$(call stamp,$(call hashes,$(RTL) $(SDC) $(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
+
+$(D)/synth/$(TOP).v: $(D)/synth.inputs
+	@rm -rf $(D)/synth
+	@mkdir -p $(D)/synth
+	@echo "synthesis of $(TOP)$(if $(LANES), with $(LANES) lanes)"
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(D)/synth SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(LANES) \
+	    $(SYNTH_RUN) > $(D)/synth.log 2>&1 || { tail -30 $(D)/synth.log; exit 1; }
+	@cat $(D)/synth/summary.txt
+
+# slow-corner timing of the netlist, with ideal clocks and no wires
+synth-timing: $(D)/synth/timing.txt
+
+$(D)/synth/timing.txt: $(D)/synth/$(TOP).v scripts/netlist_timing.tcl $(SDC)
+	@FLOW_NETLIST=$< FLOW_SDC=$(SDC) sta -no_splash -exit scripts/netlist_timing.tcl > $@ 2>&1 || { tail -20 $@; rm -f $@; exit 1; }
+	@grep -m1 -A14 "group clk" $@
+
+# layout stages: $(1) stage, $(2) the stage before it
+define layout_stage
+$(D)/$(1).inputs: $(if $(2),$(D)/$(2).odb,$(D)/synth/$(TOP).v) FORCE
+	$$(call stamp,$$(call hashes,flow/$(1).tcl $(FLOW_HELPERS) $(SDC) $(SDC_SHIFT) $(if $(2),$(D)/$(2).odb,$(D)/synth/$(TOP).v)); echo '$$(PNR)'; $$(PNR_VERSION))
+
+$(D)/$(1).odb: $(D)/$(1).inputs
+	@mkdir -p $(D)/logs $(D)/reports/$(1)
+	@echo "layout stage $(1)"
+	@FLOW_NETLIST=$(D)/synth/$(TOP).v FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
+	    FLOW_IN=$(if $(2),$(D)/$(2).odb) FLOW_OUT=$$@ FLOW_REPORTS=$(D)/reports/$(1) \
+	    $$(PNR) flow/$(1).tcl > $(D)/logs/$(1).log 2>&1 || { tail -30 $(D)/logs/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ && test -s $(D)/$(1).def || { echo "flow/$(1).tcl wrote no $$@ and DEF"; rm -f $$@; exit 1; }
+endef
+chain = $(if $(2),$(eval $(call layout_stage,$(firstword $(2)),$(1)))$(call chain,$(firstword $(2)),$(wordlist 2,$(words $(2)),$(2))))
+$(call chain,,$(STAGES))
+
+floorplan: $(D)/$(lastword $(FLOORPLAN_STAGES)).odb
+place: $(D)/$(lastword $(PLACE_STAGES)).odb
+cts: $(D)/cts.odb
+route: $(D)/route.odb
+finish: $(D)/finish.odb
+
+PLACED := $(D)/$(lastword $(PLACE_STAGES))
+
+# netlist of the placed design, scan included
+$(PLACED).v: $(PLACED).odb scripts/write_netlist.tcl
+	@FLOW_IN=$< FLOW_OUT=$@ $(PNR) scripts/write_netlist.tcl > $(D)/logs/write_netlist.log 2>&1 || { tail -20 $(D)/logs/write_netlist.log; exit 1; }
+
+# placed design against its floorplan and scan targets, its macros and its supplies
+check: $(PLACED).odb
+	@mkdir -p $(D)/reports/check
+	@FLOW_IN=$(PLACED).odb FLOW_REPORTS=$(D)/reports/check $(PNR) scripts/check_placed.tcl > $(D)/logs/check_placed.log 2>&1 \
+	    || { tail -30 $(D)/logs/check_placed.log; exit 1; }
+	@echo "placed design: macros legal, supplies connected"
+	@check=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	if [ -z "$$check" ]; then echo "scripts/check_floorplan is missing, so the floorplan and scan targets are unchecked"; exit 1; fi; \
+	case $$check in \
+	    *.tcl) run="$(PNR) $$check" ;; \
+	    *.py) run="python3 $$check" ;; \
+	    *) run="bash $$check" ;; \
+	esac; \
+	FLOW_IN=$(PLACED).odb FLOW_DEF=$(PLACED).def FLOW_NETLIST=$(D)/synth/$(TOP).v FLOW_REPORTS=$(D)/reports/check $$run
+
+# equivalence of the placed netlist with the RTL
+equiv: $(D)/equiv/passed
+
+$(D)/equiv.inputs: $(PLACED).v FORCE
+	$(call stamp,$(call hashes,$(RTL) $(PLACED).v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
+
+$(D)/equiv/passed: $(D)/equiv.inputs
+	@rm -rf $(D)/equiv
+	@mkdir -p $(D)/equiv/in
+	@$(call EQUIV_REFERENCE,$(D)/equiv/in,$(RTL)) > $(D)/equiv/reference.log 2>&1 || { tail -20 $(D)/equiv/reference.log; exit 1; }
+	@$(call EQUIV_NETLIST,$(PLACED).v,$(D)/equiv/in/net.v)
+	@cp -r $(D)/synth/stages $(D)/equiv/in/stages
+	@$(call EQUIV_JOB_FILE,$(D)/equiv)
+	@$(call EQUIV_RUN,$(D)/equiv)
+	@touch $@
+
+# sign-off
+signoff-function:
+	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION)
+
+signoff-early: $(PLACED).odb
+	signoff run $(CONFIG) --early $(PLACED).def
+
+signoff-ci: signoff-function signoff-early
+
+signoff: $(D)/finish.odb
+	signoff run $(CONFIG)
+
+# Every CI step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(D) build/signoff/$(TOP) build/signoff/$(TOP).early
+
+FORCE:
