@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw
+only the requirements and the plan. Each finding below has its failing case, the fix
+that is now in the specification, and the test or run that covers it. Rows DR-14 to
+DR-17 come from a second review of the plan. Bench runs are named by their
+``+test=`` argument (see ``design.json``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - After an odd number of AXI4-Lite accesses request and acknowledge are both 1.
+       A ``cfg_rst_n`` pulse alone clears the request, and the core performs an access
+       nobody issued. A ``rst_n`` pulse alone clears the acknowledge, and the core
+       replays the last write.
+     - high
+     - Four-phase handshake with a ``link`` level. The core acts on a request only
+       after it has seen it low since its reset, and the slave issues one only after
+       it has seen the acknowledge low. See DR-16 for the reset rules.
+     - bench ``corereset`` and ``cfgreset``, each after an odd and an even number of
+       accesses, with an access in the first cycle after release
+   * - DR-2
+     - A point accepted in the cycle of a tile's TLAST still sits in the input skid
+       buffer. The loader sees no context on the old slot and overwrites it, and the
+       point reads a mix of two tiles. A set can likewise be overwritten while a point
+       in the map still needs its constants.
+     - high
+     - Use counters per slot and per set from the point handshake until the result
+       enters the FIFO. They hold ``tl_tready`` low and turn set writes into SLVERR.
+     - bench ``tileswap`` (point in the TLAST cycle of back-to-back loads) and
+       ``slverr`` (write to a set in use)
+   * - DR-3
+     - Rows are nine Metal5 tracks and every fourth track is reserved, so one rail in
+       four lies on the reserved phase. Metal5 straps kept off those tracks leave
+       rails unconnected.
+     - high
+     - Every Metal1 rail is tied straight up to each TopMetal1 strap by a via stack.
+       Metal5 straps only run over the macros, between reserved tracks. Stack landings
+       on reserved tracks are supply wiring and are listed in :doc:`integration`.
+     - CI's placement run (no unconnected supply), the early sign-off run, the
+       floorplan check; later the manufacturability check on the routed database
+   * - DR-4
+     - Four points that enter together finish one job apart, then nothing for 260
+       cycles. A map sized for one point per 80 cycles loses results, and a rate read
+       from one interval reads 20, 80 or 260.
+     - high
+     - ``grid_map`` takes a point every job time with a four-entry queue and a
+       pipelined multiplier, and the rate is (t_last - t_first) / (n - 1) over at
+       least 64 results.
+     - bench ``workload`` (every result checked, ``point_interval`` printed) and the
+       goal lane_cycles_per_point at most 320
+   * - DR-5
+     - A coefficient-port steal done as a freeze loses term k, because the capture
+       register has already moved on when the stall arrives.
+     - medium
+     - The steal is a bubble carried by a valid bit, and the job ends a cycle later.
+     - bench ``coefaccess``
+   * - DR-6
+     - After ``rst_n`` alone the constants are at reset values, yet points would run
+       and give plausible, unflagged results.
+     - medium
+     - CTRL.RUN resets to 0 and gates the point port, and STATUS.CORE_RESET records
+       the reset.
+     - bench ``corereset``
+   * - DR-7
+     - Line 33,000 normalizes to 1.2 and wraps, a high post wraps, a near-zero
+       denominator overflows, and the constant monomial 1.0 is not representable.
+     - medium
+     - One guard bit, the constant term loaded into the accumulator, saturation with
+       status bits everywhere, and a fixed divider latency at zero.
+     - bench ``edges``; the divider unit test
+   * - DR-8
+     - The host activates the next scene's set before its tile has loaded. A point maps
+       with the new set onto the old tile and reads a far-away post, unflagged.
+     - medium
+     - The header names its set, and a point is accepted only when the current tile
+       was made for the active set.
+     - bench ``setswitch``
+   * - DR-9
+     - The south edge centre lies under coefficient macro 0, where a clock pin has no
+       access and the trunk cannot go north.
+     - medium
+     - Clock pins in the south-east group east of the coefficient stack.
+     - floorplan check (pin sides, no pin under a macro); the first clock tree
+   * - DR-10
+     - ``cfg_clk`` trails ``clk`` by the outside divider's delay. A common origin
+       models that as zero, so hold across the crossing passes and fails in silicon.
+     - medium
+     - A source latency window of 0 to 0.6 ns on ``cfg_clk`` in ``func``, stated in
+       :doc:`integration`.
+     - sign-off timing in ``func`` at both corners; the early sign-off run checks the
+       constraint
+   * - DR-11
+     - The north macro row fits the outline with only 41 um to spare, so a smaller
+       netlist breaks the row.
+     - medium
+     - The slot width is derived from the outline with a 40 um minimum, and the
+       floorplan script stops if the row does not fit.
+     - floorplan stage and the floorplan check in CI
+   * - DR-12
+     - SRAM input hold is about 0.9 ns at the slow corner, so channel registers miss
+       hold on some 880 macro inputs.
+     - low
+     - Macro clock pins planned about 0.6 ns ahead of the mean register arrival.
+     - the first routed run's hold report at both corners (not run yet)
+   * - DR-13
+     - At 34,000 cells with four lanes and 31,500 with two, the rule picks two lanes
+       and halves the rate.
+     - low
+     - No change: the requirements accept two to four lanes. Both counts are recorded.
+     - the trial synthesis record
+   * - DR-14
+     - A prefetched tile becomes current at its TLAST while about 970 points of the
+       old tile are still to come, which are then looked up in the new tile.
+     - high
+     - A completed tile is pending until a point marked with ``pt_tlast`` retires the
+       current one, or current at once when none is current.
+     - bench ``tileswap``
+   * - DR-15
+     - A core reset alone clears both ends of the handshake while an accepted read is
+       outstanding. The master waits for ever, or gets OKAY with invalid data.
+     - high
+     - The outstanding access and the response channels stay on ``cfg_rst_n`` only.
+       An access that the core had not acknowledged ends with SLVERR once the slave
+       sees ``link`` low.
+     - bench ``corereset``
+   * - DR-16
+     - ``cfg_rst_n`` asynchronously clears handshake registers that drive the running
+       core, so a constant can load in part. ``rst_n`` does the same to READY.
+     - high
+     - Neither reset clears a register of the other domain. Each end reads the
+       other's request, acknowledge and ``link`` through two-stage synchronizers, and
+       the slave's address and data registers are not reset, so the core performs an
+       access whole or not at all.
+     - bench ``cfgreset`` and ``corereset``; the reset crossing is not judged by
+       sign-off and rests on these runs
+   * - DR-17
+     - A normalized value of 1.5 cubes to 3.375, which 18 bits with 16 fraction bits
+       cannot hold.
+     - medium
+     - Monomials are signed 20-bit with 16 fraction bits, and the lane multipliers
+       take 20-bit operands. The 42-bit accumulator still cannot overflow.
+     - bench ``edges`` (normalized values near -2 and +2)

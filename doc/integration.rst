@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+This page lists what the chip must provide to ``rawang_rpc`` and what the block
+leaves for the chip. The figures of the layout come from the flow's settings and
+runs, named where they are given.
+
+Clocks
+------
+
+``clk`` runs at 120 MHz. ``cfg_clk`` must be ``clk`` divided by two, made by a
+flip-flop outside the block, so that each rising edge of ``cfg_clk`` follows a rising
+edge of ``clk`` at the block's pins by 0 to 0.6 ns. The block's constraints time
+every path between the two clocks at 8.333 ns over that window, so the chip must
+keep the divider's delay, including its clock tree, within it. No synchronizer
+protects the data paths between the two domains. In scan shift both clocks run at
+25 MHz from the tester.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low, may be asserted at any time, and are
+released through synchronizers inside the block, so the chip may drive them from any
+source. Each can be asserted alone (see the interface page, "Resets"). After a core
+reset software must write the set constants and the coefficient set again, then set
+CTRL.RUN.
+
+Port timing
+-----------
+
+=============================  ====================  ======================
+ports                          input budget (func)    output budget (func)
+=============================  ====================  ======================
+``pt_*``, ``rs_tready``        3.3 ns                3.75 ns
+``tl_*``                       4.2 ns                3.75 ns
+``rs_*``                                             3.75 ns
+``cfg_*``                      8.3 ns on cfg_clk     8.3 ns on cfg_clk
+every port in shift            16 ns                 16 ns
+=============================  ====================  ======================
+
+Budgets count from the mean clock arrival at the block's registers. Inputs are
+assumed to be driven by ``sg13g2_buf_4`` and outputs to see 20 fF.
+
+Pins and keep-out
+-----------------
+
+Points and tile loads enter on the west edge, results leave on the east edge, and
+clocks, resets, AXI4-Lite and scan sit in a group on the south edge east of the
+coefficient macros. Pins are on Metal2 and Metal3.
+
+The north-east corner, 15% of the block's width by 20% of its height, holds no rows,
+cells, pins or wiring on Metal1 to Metal5. It is left for the chip's process and
+temperature monitor. Only the block's TopMetal1 straps cross it.
+
+Reserved tracks
+---------------
+
+Every fourth Metal4 and Metal5 routing track over the block is reserved for the chip's
+top-level buses, and the block puts no signal wiring on them. The grid's via stacks
+from each Metal1 rail to the TopMetal1 straps land on Metal5 at every rail, so one
+reserved Metal5 track in nine carries a short supply landing under each TopMetal1
+strap. The chip's bus router must treat those landings as supply metal.
+
+Power
+-----
+
+The block's grid uses Metal5 (over the macros only) and TopMetal1 (straps running
+north-south over the whole block, the keep-out included). The chip feeds VDD and VSS
+through TopMetal2 straps that cross the TopMetal1 straps at a pitch of 150 um. The
+block's static drop limit is 3% of the supply on each rail at the typical corner,
+which is the block's share of the chip's budget.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the GDS, the LEF abstract, the Liberty timing views of each
+corner, the scan-inserted netlist, the SPEF of each corner and the SDC of both modes
+into ``build/handoff``.

@@ -1,0 +1,290 @@
+# Clock trees of rawang_rpc, SRAM clocks ahead of the registers, and timing repair at both corners
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+read_db $::env(FLOW_IN)
+source $flow_dir/rules.tcl
+source $flow_dir/stage_report.tcl
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reports $::env(FLOW_REPORTS)
+set clock_ports {clk cfg_clk}
+
+# An instance passes a clock on if it is a buffer, an inverter or a gate whose output reaches clock pins.
+proc passes_clock {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![$master isSequential]} { return 1 }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [$load isClocked]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# Nets of a clock's network, from its port through everything that passes the clock on
+proc clock_network {port} {
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set nets {}
+    while {[llength $front] > 0} {
+        set front [lassign $front net]
+        if {$net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [passes_clock [$iterm getInst]]} {
+                lappend front [output_net [$iterm getInst]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Register and macro clock pins on a net
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm isClocked] && ![passes_clock [$iterm getInst]]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return [expr {$count + [llength [lmap bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set bterm
+    }]]}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Arrival of the rising clock edge at a pin or port, midway between early and late, in one scene
+proc clock_arrival {object scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $object]
+    if {![regexp {\(\S+ \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock edge arrives at [get_full_name $object] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {iterms scene} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_arrival [get_pins [pin_name $iterm]] $scene]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# SRAM clock pins leave the tree, which would balance them with the registers. They are hung on
+# an earlier branch once the tree stands.
+set sram_clock_pins {}
+foreach port $clock_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isClocked]} {
+            dict lappend sram_clock_pins $port $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength [concat {*}[dict values $sram_clock_pins]]] SRAM clock pins set aside"
+
+# clock trees
+# Clusters of 8 keep the kit's fanout limit, which binds clock nets too. The trunk rule is given
+# below to the nets that the trunk is made of, so the tree builder applies none of its own.
+set cluster_size 8
+set max_skew 0.15
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+set ::clock_tree_built 1
+
+# A clock of ten registers or fewer can be left without a tree: every net from a port or a clock
+# gate straight to register clock pins gets a buffer.
+set small_clock_buffers 0
+foreach port $clock_ports {
+    foreach net [clock_network $port] {
+        set sinks [clock_sinks $net]
+        if {[llength $sinks] == 0 || [llength $sinks] < [load_count $net]} continue
+        set driven_by_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { set driven_by_tree 1 }
+        }
+        if {$driven_by_tree} continue
+        incr small_clock_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+            -buffer_name ${port}_leaf_$small_clock_buffers -net_name ${port}_leaf_$small_clock_buffers
+    }
+}
+puts "cts: $small_clock_buffers buffers for clock nets that the tree builder left alone"
+estimate_parasitics -placement
+
+# SRAM clock tree
+# The SRAM clock pins get a tree of their own, whose root buffer stands beside the clock port. Delay
+# buffers behind that root then set the mean SRAM arrival sram_clock_lead ahead of the mean register
+# arrival at the slow corner.
+set sram_clock_lead 0.6
+set sram_clock_cell sg13g2_buf_8
+set sram_delay_cell sg13g2_buf_2
+dict for {port pins} $sram_clock_pins {
+    set port_net [[$block findBTerm $port] getNet]
+    set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set root_y [expr {[$port_box yMax] / double($dbu) + 10.0}]
+    foreach iterm $pins { $iterm connect $port_net }
+    set root [insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [lmap iterm $pins {pin_name $iterm}]] \
+        -location [list $root_x $root_y] -buffer_name ${port}_sram_root -net_name ${port}_sram]
+    set sram_net [output_net [sta::sta_to_db_inst $root]]
+    clock_tree_synthesis -clk_nets [$sram_net getName] -sink_clustering_size $cluster_size -apply_ndr none
+    estimate_parasitics -placement
+
+    set register_mean [mean_clock_arrival $port slow]
+    set target [expr {$register_mean - $sram_clock_lead}]
+    set sram_mean [mean_arrival $pins slow]
+    set delay_buffers 0
+    while {$sram_mean < $target} {
+        begin_trial
+        incr delay_buffers
+        insert_buffer -buffer_cell $sram_delay_cell -net [$sram_net getName] -location [list $root_x $root_y] \
+            -buffer_name ${port}_sram_delay_$delay_buffers -net_name ${port}_sram_delay_$delay_buffers
+        estimate_parasitics -placement
+        set next_mean [mean_arrival $pins slow]
+        if {abs($next_mean - $target) >= abs($sram_mean - $target)} {
+            end_trial -undo
+            incr delay_buffers -1
+            break
+        }
+        end_trial -keep
+        set sram_mean $next_mean
+    }
+    set register_mean [mean_clock_arrival $port slow]
+    puts [format "cts: %d SRAM clock pins of %s at %.3f ns with %d delay buffers, %.3f ns ahead of the registers' mean %.3f ns (slow)" \
+        [llength $pins] $port $sram_mean $delay_buffers [expr {$register_mean - $sram_mean}] $register_mean]
+}
+
+# Trees balanced at their crossing registers
+# cfg_clk has a far smaller tree than clk. The earlier tree gets buffers at its root until the mean
+# latency of its registers that exchange data with the other clock matches the other side's,
+# without the source latency of the constraints.
+proc crossing_clock_pins {from to} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        foreach {pin side} [list [$path startpoint] $from [$path endpoint] $to] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isClocked] && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    if {![dict exists $pins $side] || $iterm ni [dict get $pins $side]} { dict lappend pins $side $iterm }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc crossing_lag {pins scene} {
+    set latency {}
+    dict for {clock iterms} $pins {
+        set source [clock_arrival [get_ports $clock] $scene]
+        dict set latency $clock [expr {[mean_arrival $iterms $scene] - $source}]
+    }
+    return $latency
+}
+
+set balance_cell sg13g2_buf_2
+set balance_tolerance 0.03
+set crossing [crossing_clock_pins cfg_clk clk]
+dict for {clock iterms} [crossing_clock_pins clk cfg_clk] {
+    foreach iterm $iterms {
+        if {![dict exists $crossing $clock] || $iterm ni [dict get $crossing $clock]} { dict lappend crossing $clock $iterm }
+    }
+}
+dict for {clock iterms} $crossing {
+    puts "cts: [llength $iterms] $clock registers exchange data with the other clock"
+}
+set latency [crossing_lag $crossing slow]
+set lag [expr {[dict get $latency clk] - [dict get $latency cfg_clk]}]
+puts [format "cts: crossing registers, clk %.3f ns and cfg_clk %.3f ns of tree latency at the slow corner" \
+    [dict get $latency clk] [dict get $latency cfg_clk]]
+set balance_buffers 0
+while {abs($lag) > $balance_tolerance && $balance_buffers < 40} {
+    set early [expr {$lag > 0 ? "cfg_clk" : "clk"}]
+    set root [[$block findBTerm $early] getNet]
+    begin_trial
+    incr balance_buffers
+    insert_buffer -buffer_cell $balance_cell -net [$root getName] \
+        -buffer_name ${early}_balance_$balance_buffers -net_name ${early}_balance_$balance_buffers
+    estimate_parasitics -placement
+    set latency [crossing_lag $crossing slow]
+    set new_lag [expr {[dict get $latency clk] - [dict get $latency cfg_clk]}]
+    if {abs($new_lag) >= abs($lag)} {
+        end_trial -undo
+        incr balance_buffers -1
+        break
+    }
+    end_trial -keep
+    set lag $new_lag
+}
+set fast_latency [crossing_lag $crossing fast]
+puts [format "cts: %d buffers at the root balance the crossing registers to %+.3f ns (slow) and %+.3f ns (fast)" \
+    $balance_buffers $lag [expr {[dict get $fast_latency clk] - [dict get $fast_latency cfg_clk]}]]
+
+# clock trunk: every clock net from the root to the last buffer level, on Metal4 and Metal5 at double spacing
+set trunk_nets 0
+set leaf_nets 0
+foreach port $clock_ports {
+    foreach net [clock_network $port] {
+        if {[llength [clock_sinks $net]] > 0} {
+            incr leaf_nets
+            continue
+        }
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+        set_net_routing -layers [join $trunk_layers -] [get_nets [$net getName]]
+        incr trunk_nets
+    }
+}
+puts "cts: $trunk_nets trunk nets with rule $trunk_rule on [join $trunk_layers -], $leaf_nets leaf nets"
+
+# Port budgets now count from the mean register arrival of the built tree.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+report_stage_timing cts "after the tree"
+report_clock_skew -digits 3
+
+# repair at both corners
+# Hold gets 0.1 ns in hand, which the SRAM data inputs need at the slow corner.
+set hold_margin 0.1
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing cts "after repair"
+
+# reports
+foreach scene {slow fast} {
+    report_checks -scene $scene -path_delay max -group_path_count 5 -format end > $reports/setup_$scene.rpt
+    report_checks -scene $scene -path_delay min -group_path_count 5 -format end > $reports/hold_$scene.rpt
+}
+report_checks -path_delay max -group_path_count 3 > $reports/paths.rpt
+report_clock_skew -digits 3 > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+puts "cts: [llength [$block getInsts]] instances"
+
+write_stage $::env(FLOW_OUT)
