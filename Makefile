@@ -33,12 +33,12 @@ STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
-CI_STEPS := signoff-function synth floorplan place check equiv signoff-early
+CI_STEPS := signoff-function synth floorplan place check scan-sim reset-xcheck equiv signoff-early
 SIGNOFF_FUNCTION := lock,design,bench
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -116,6 +116,14 @@ check: $(PLACED).odb
 	esac; \
 	FLOW_IN=$(PLACED).odb FLOW_DEF=$(PLACED).def FLOW_NETLIST=$(D)/synth/$(TOP).v FLOW_REPORTS=$(D)/reports/check $$run
 
+# scan shift through every chain of the placed netlist
+scan-sim: $(PLACED).v
+	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(PLACED).v $(D)/scan_sim
+
+# four-state simulation: no control output unknown after reset
+reset-xcheck:
+	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck
+
 # equivalence of the placed netlist with the RTL
 equiv: $(D)/equiv/passed
 
@@ -141,7 +149,7 @@ signoff-early: $(PLACED).odb
 
 signoff-ci: signoff-function signoff-early
 
-signoff: $(D)/finish.odb
+signoff: $(D)/finish.odb $(D)/final.gds
 	signoff run $(CONFIG)
 
 # Every CI step runs, and the last line counts them.
@@ -158,3 +166,56 @@ clean:
 	rm -rf $(D) build/signoff/$(TOP) build/signoff/$(TOP).early
 
 FORCE:
+
+# GDS of the finished design: its DEF streamed with the kit's layer map, cell and SRAM layouts merged in
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+GDS_LAYOUTS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+
+gds: $(D)/final.gds
+
+$(D)/final.gds: $(D)/finish.odb scripts/merge_gds.py
+	@echo "GDS of $(TOP)"
+	@klayout -b -r scripts/merge_gds.py -rd design=$(D)/finish.def -rd output=$@ -rd layer_map=$(KIT_LAYER_MAP) \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(D)/logs/gds.log 2>&1 \
+	    || { tail -20 $(D)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^merge_gds:' $(D)/logs/gds.log
+
+# manufacturability rules on the routed design, and the case that it must fail
+check-rules: $(D)/finish.odb
+	@FLOW_IN=$< $(PNR) scripts/check_rules.tcl > $(D)/logs/check_rules.log 2>&1; status=$$?; \
+	grep '^check_rules:' $(D)/logs/check_rules.log || tail -20 $(D)/logs/check_rules.log; exit $$status
+
+check-rules-case: $(D)/finish.odb
+	@PNR="$(PNR)" sh tests/cases/check_rules_reserved_track.sh $< > $(D)/logs/check_rules_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/check_rules_case.log; exit 1; }
+	@tail -1 $(D)/logs/check_rules_case.log
+
+# SRAM clock arrival against the register mean at the slow corner
+macro-clock: $(D)/finish.odb
+	@FLOW_IN=$< FLOW_SDC=$(SDC) $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \
+	    || { tail -20 $(D)/logs/macro_clock.log; exit 1; }
+	@sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log
+
+# views for chip integration: GDS, LEF abstract, Liberty and SPEF per corner, netlist and both SDCs
+HANDOFF := $(D)/handoff
+HANDOFF_CORNERS := slow fast
+
+handoff: $(HANDOFF)/views.done
+
+$(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC) $(SDC_SHIFT)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "hand-off views at the $$corner corner"; \
+	    FLOW_IN=$(D)/finish.odb FLOW_SDC=$(SDC) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	        $(PNR) scripts/handoff.tcl > $(D)/logs/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(D)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(D)/final.gds $(HANDOFF)/$(TOP).gds
+	@cp $(SDC) $(HANDOFF)/$(TOP)_func.sdc
+	@cp $(SDC_SHIFT) $(HANDOFF)/$(TOP)_shift.sdc
+	@touch $@
+	@ls $(HANDOFF)

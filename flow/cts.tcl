@@ -2,12 +2,12 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_db $::env(FLOW_IN)
 source $flow_dir/rules.tcl
-source $flow_dir/stage_report.tcl
+source $flow_dir/timing.tcl
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set reports $::env(FLOW_REPORTS)
-set clock_ports {clk cfg_clk}
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 
 # An instance passes a clock on if it is a buffer, an inverter or a gate whose output reaches clock pins.
 proc passes_clock {inst} {
@@ -88,8 +88,8 @@ proc mean_arrival {iterms scene} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# SRAM clock pins leave the tree, which would balance them with the registers. They are hung on
-# an earlier branch once the tree stands.
+# SRAM clock pins leave the register tree, which would balance them with the registers. They get
+# a tree of their own once the register tree stands.
 set sram_clock_pins {}
 foreach port $clock_ports {
     set net [[$block findBTerm $port] getNet]
@@ -130,6 +130,33 @@ foreach port $clock_ports {
 puts "cts: $small_clock_buffers buffers for clock nets that the tree builder left alone"
 estimate_parasitics -placement
 
+# Grows a chain of delay buffers from a net towards its loads while each buffer brings a measure
+# (a script) nearer its goal. The buffers stand delay_pitch apart, north of the origin, so that the
+# nets between them are long enough to be routed as trunk. Returns the count kept and the measure.
+set delay_pitch 20.0
+proc grow_delay_chain {net cell name origin measure goal} {
+    lassign $origin x y
+    set value [uplevel #0 $measure]
+    set count 0
+    while {$count < 40} {
+        begin_trial
+        set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
+            -location [list $x [expr {$y + ($count + 1) * $::delay_pitch}]] \
+            -buffer_name ${name}_[expr {$count + 1}] -net_name ${name}_[expr {$count + 1}]]
+        estimate_parasitics -placement
+        set next [uplevel #0 $measure]
+        if {abs($next - $goal) >= abs($value - $goal)} {
+            end_trial -undo
+            break
+        }
+        end_trial -keep
+        incr count
+        set value $next
+        set net [output_net [sta::sta_to_db_inst $buffer]]
+    }
+    return [list $count $value]
+}
+
 # SRAM clock tree
 # The SRAM clock pins get a tree of their own, whose root buffer stands beside the clock port. Delay
 # buffers behind that root then set the mean SRAM arrival sram_clock_lead ahead of the mean register
@@ -151,23 +178,8 @@ dict for {port pins} $sram_clock_pins {
 
     set register_mean [mean_clock_arrival $port slow]
     set target [expr {$register_mean - $sram_clock_lead}]
-    set sram_mean [mean_arrival $pins slow]
-    set delay_buffers 0
-    while {$sram_mean < $target} {
-        begin_trial
-        incr delay_buffers
-        insert_buffer -buffer_cell $sram_delay_cell -net [$sram_net getName] -location [list $root_x $root_y] \
-            -buffer_name ${port}_sram_delay_$delay_buffers -net_name ${port}_sram_delay_$delay_buffers
-        estimate_parasitics -placement
-        set next_mean [mean_arrival $pins slow]
-        if {abs($next_mean - $target) >= abs($sram_mean - $target)} {
-            end_trial -undo
-            incr delay_buffers -1
-            break
-        }
-        end_trial -keep
-        set sram_mean $next_mean
-    }
+    lassign [grow_delay_chain $sram_net $sram_delay_cell ${port}_sram_delay [list $root_x $root_y] \
+        [list mean_arrival $pins slow] $target] delay_buffers sram_mean
     set register_mean [mean_clock_arrival $port slow]
     puts [format "cts: %d SRAM clock pins of %s at %.3f ns with %d delay buffers, %.3f ns ahead of the registers' mean %.3f ns (slow)" \
         [llength $pins] $port $sram_mean $delay_buffers [expr {$register_mean - $sram_mean}] $register_mean]
@@ -206,7 +218,6 @@ proc crossing_lag {pins scene} {
 }
 
 set balance_cell sg13g2_buf_2
-set balance_tolerance 0.03
 set crossing [crossing_clock_pins cfg_clk clk]
 dict for {clock iterms} [crossing_clock_pins clk cfg_clk] {
     foreach iterm $iterms {
@@ -216,32 +227,23 @@ dict for {clock iterms} [crossing_clock_pins clk cfg_clk] {
 dict for {clock iterms} $crossing {
     puts "cts: [llength $iterms] $clock registers exchange data with the other clock"
 }
+proc clock_lag {crossing scene} {
+    set latency [crossing_lag $crossing $scene]
+    return [expr {[dict get $latency clk] - [dict get $latency cfg_clk]}]
+}
 set latency [crossing_lag $crossing slow]
-set lag [expr {[dict get $latency clk] - [dict get $latency cfg_clk]}]
 puts [format "cts: crossing registers, clk %.3f ns and cfg_clk %.3f ns of tree latency at the slow corner" \
     [dict get $latency clk] [dict get $latency cfg_clk]]
-set balance_buffers 0
-while {abs($lag) > $balance_tolerance && $balance_buffers < 40} {
-    set early [expr {$lag > 0 ? "cfg_clk" : "clk"}]
-    set root [[$block findBTerm $early] getNet]
-    begin_trial
-    incr balance_buffers
-    insert_buffer -buffer_cell $balance_cell -net [$root getName] \
-        -buffer_name ${early}_balance_$balance_buffers -net_name ${early}_balance_$balance_buffers
-    estimate_parasitics -placement
-    set latency [crossing_lag $crossing slow]
-    set new_lag [expr {[dict get $latency clk] - [dict get $latency cfg_clk]}]
-    if {abs($new_lag) >= abs($lag)} {
-        end_trial -undo
-        incr balance_buffers -1
-        break
-    }
-    end_trial -keep
-    set lag $new_lag
-}
+set lag [clock_lag $crossing slow]
+set early [expr {$lag > 0 ? "cfg_clk" : "clk"}]
+set early_port [$block findBTerm $early]
+set port_box [[lindex [$early_port getBPins] 0] getBBox]
+set origin [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMax] / double($dbu)}]]
+lassign [grow_delay_chain [$early_port getNet] $balance_cell ${early}_balance $origin \
+    [list clock_lag $crossing slow] 0.0] balance_buffers lag
 set fast_latency [crossing_lag $crossing fast]
-puts [format "cts: %d buffers at the root balance the crossing registers to %+.3f ns (slow) and %+.3f ns (fast)" \
-    $balance_buffers $lag [expr {[dict get $fast_latency clk] - [dict get $fast_latency cfg_clk]}]]
+puts [format "cts: %d buffers at the root of %s balance the crossing registers to %+.3f ns (slow) and %+.3f ns (fast)" \
+    $balance_buffers $early $lag [expr {[dict get $fast_latency clk] - [dict get $fast_latency cfg_clk]}]]
 
 # clock trunk: every clock net from the root to the last buffer level, on Metal4 and Metal5 at double spacing
 set trunk_nets 0
@@ -260,13 +262,13 @@ foreach port $clock_ports {
 puts "cts: $trunk_nets trunk nets with rule $trunk_rule on [join $trunk_layers -], $leaf_nets leaf nets"
 
 # Port budgets now count from the mean register arrival of the built tree.
-read_sdc $::env(FLOW_SDC)
+read_modes
 estimate_parasitics -placement
 
 report_stage_timing cts "after the tree"
 report_clock_skew -digits 3
 
-# repair at both corners
+# repair in both modes at both corners
 # Hold gets 0.1 ns in hand, which the SRAM data inputs need at the slow corner.
 set hold_margin 0.1
 repair_timing -setup
@@ -277,7 +279,7 @@ estimate_parasitics -placement
 report_stage_timing cts "after repair"
 
 # reports
-foreach scene {slow fast} {
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
     report_checks -scene $scene -path_delay max -group_path_count 5 -format end > $reports/setup_$scene.rpt
     report_checks -scene $scene -path_delay min -group_path_count 5 -format end > $reports/hold_$scene.rpt
 }

@@ -500,7 +500,7 @@ proc clock_root {iterm} {
 proc chain_next {net} {
     set front [list $net]
     set seen {}
-    for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
         set next_front {}
         foreach net $front {
             if {[dict exists $seen $net]} continue
@@ -519,7 +519,7 @@ proc chain_next {net} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+                if {[regexp {_(buf|inv|dlygate[0-9a-z]*)_} [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_front [$output getNet] }
                     }

@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [files]
 synth = "build/rawang_rpc/synth/rawang_rpc.v"
 def = "build/rawang_rpc/finish.def"
-gds = "build/rawang_rpc/finish.gds"
+gds = "build/rawang_rpc/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -42,3 +42,8 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in shift the tester drives every clear straight from the pins"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk to cfg_clk; it is transparent while clk is low, so the cfg_clk flop after it takes the bit of the previous shift"
