@@ -15,6 +15,8 @@ PNR := laypnr -exit -no_splash -threads $(THREADS)
 
 # simulator
 SIM := poppy sim
+# The kit's models carry zero delays, so their timing checks would fire on every shared edge.
+SIM_CELLS := $(SIM) -nospecify
 
 # equivalence
 EQUIV := eqcheck
