@@ -1,0 +1,207 @@
+// Point stream slave and line and sample normalization. Accepted points wait in a
+// two-entry buffer. One normalization pipeline (offset, scale, then shift and
+// saturation) takes the line of the head point and the sample in the next cycle, and
+// the whole pipeline stalls while the admitted point waits for a context. The point
+// takes the current tile's slot and set at the port, and a point with pt_tlast
+// retires the current tile.
+import rawang_pkg::*;
+
+module point_input (
+  input  logic               clk,
+  input  logic               rst_n,
+  // point stream
+  input  logic               pt_tvalid,
+  output logic               pt_tready,
+  input  logic [63:0]        pt_tdata,
+  input  logic               pt_tlast,
+  // acceptance
+  input  logic               run,
+  input  logic               active_set,
+  input  logic               tile_current,
+  input  logic               current_slot,
+  input  logic               current_set,
+  output logic               point_accept,
+  output logic               accept_slot,
+  output logic               accept_set,
+  output logic               tile_retire,
+  // normalization constants of both sets
+  input  pixel_t [1:0]       line_offset,
+  input  logic [1:0][15:0]   line_recip,
+  input  logic [1:0][4:0]    line_shift,
+  input  pixel_t [1:0]       sample_offset,
+  input  logic [1:0][15:0]   sample_recip,
+  input  logic [1:0][4:0]    sample_shift,
+  // admission to a context
+  output logic               admit_valid,
+  input  logic               admit_ready,
+  output norm_t              admit_s,
+  output norm_t              admit_l,
+  output tag_t               admit_tag,
+  output logic               admit_set,
+  output logic               admit_slot,
+  output logic               admit_norm_sat
+);
+
+  typedef struct packed {
+    tag_t   tag;
+    pixel_t sample;
+    pixel_t line;
+    logic   set;
+    logic   slot;
+  } point_t;
+
+  point_t             buffer_entry [2];
+  logic               buffer_head;
+  logic               buffer_tail;
+  logic [1:0]         buffer_count;
+  logic [1:0]         buffer_count_next;
+  logic               buffer_pop;
+  point_t             head_point;
+  logic               advance;
+  logic               feed_valid;
+  logic               feed_sample;
+  logic [23:0]        feed_value;
+  logic [23:0]        feed_offset;
+
+  logic               offset_valid;
+  logic               offset_sample;
+  tag_t               offset_tag;
+  logic               offset_set;
+  logic               offset_slot;
+  logic [15:0]        offset_recip;
+  logic [4:0]         offset_shift;
+  logic signed [24:0] offset_diff;
+
+  logic               scale_valid;
+  logic               scale_sample;
+  tag_t               scale_tag;
+  logic               scale_set;
+  logic               scale_slot;
+  logic [4:0]         scale_shift;
+  logic signed [41:0] scale_product;
+
+  logic signed [41:0] shifted;
+  norm_t              normalized;
+  logic               saturated;
+  logic               line_saturated;
+
+  // port
+  assign point_accept = pt_tvalid && pt_tready;
+  assign accept_slot = current_slot;
+  assign accept_set = current_set;
+  assign tile_retire = point_accept && pt_tlast;
+
+  // Ready is a register, so it is computed for the next cycle from the buffer space
+  // after this cycle's transfers. It also drops for one cycle after a pt_tlast point,
+  // while the tile state moves on.
+  assign buffer_count_next = buffer_count + 2'(point_accept) - 2'(buffer_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_tready <= 1'b0;
+    end else begin
+      pt_tready <= run && tile_current && (current_set == active_set) && !tile_retire && (buffer_count_next < 2'd2);
+    end
+  end
+
+  // input buffer
+  assign advance = !admit_valid || admit_ready;
+  assign feed_valid = buffer_count != 2'd0;
+  assign buffer_pop = advance && feed_valid && feed_sample;
+  assign head_point = buffer_entry[buffer_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+      buffer_count <= '0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      if (point_accept) begin
+        buffer_tail <= !buffer_tail;
+      end
+      if (buffer_pop) begin
+        buffer_head <= !buffer_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_accept) begin
+      buffer_entry[buffer_tail] <= '{tag: pt_tdata[63:48], sample: pt_tdata[47:24], line: pt_tdata[23:0], set: current_set, slot: current_slot};
+    end
+  end
+
+  // the line of the head point goes first, its sample in the next cycle
+  assign feed_value = feed_sample ? head_point.sample : head_point.line;
+  assign feed_offset = feed_sample ? sample_offset[head_point.set] : line_offset[head_point.set];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_sample <= 1'b0;
+      offset_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      admit_valid <= 1'b0;
+    end else if (advance) begin
+      feed_sample <= feed_valid && !feed_sample;
+      offset_valid <= feed_valid;
+      scale_valid <= offset_valid;
+      admit_valid <= scale_valid && scale_sample;
+    end
+  end
+
+  // offset
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      offset_sample <= feed_sample;
+      offset_tag <= head_point.tag;
+      offset_set <= head_point.set;
+      offset_slot <= head_point.slot;
+      offset_recip <= feed_sample ? sample_recip[head_point.set] : line_recip[head_point.set];
+      offset_shift <= feed_sample ? sample_shift[head_point.set] : line_shift[head_point.set];
+      offset_diff <= $signed({1'b0, feed_value}) - $signed({1'b0, feed_offset});
+    end
+  end
+
+  // scale
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      scale_sample <= offset_sample;
+      scale_tag <= offset_tag;
+      scale_set <= offset_set;
+      scale_slot <= offset_slot;
+      scale_shift <= offset_shift;
+      scale_product <= offset_diff * $signed({1'b0, offset_recip});
+    end
+  end
+
+  // shift and saturation
+  assign shifted = scale_product >>> scale_shift;
+
+  always_comb begin
+    saturated = 1'b1;
+    if (shifted > 42'sd131071) begin
+      normalized = 18'sd131071;
+    end else if (shifted < -42'sd131072) begin
+      normalized = -18'sd131072;
+    end else begin
+      normalized = shifted[17:0];
+      saturated = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && scale_sample) begin
+      admit_s <= normalized;
+      admit_norm_sat <= line_saturated || saturated;
+      admit_tag <= scale_tag;
+      admit_set <= scale_set;
+      admit_slot <= scale_slot;
+    end
+    if (advance && !scale_sample) begin
+      admit_l <= normalized;
+      line_saturated <= saturated;
+    end
+  end
+
+endmodule
