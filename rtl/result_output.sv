@@ -71,6 +71,7 @@ module result_output (
 
   assign rs_tvalid = entry_valid[0];
   assign rs_tdata = entry_data[0][63:0];
-  assign rs_tuser = entry_data[0][67:64];
+  // status reads 0 while no result is held, so it is never unknown after reset
+  assign rs_tuser = entry_valid[0] ? entry_data[0][67:64] : 4'b0;
 
 endmodule
