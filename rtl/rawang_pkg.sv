@@ -1,8 +1,9 @@
 // Rawang-RPC shared parameters, number formats and unit interfaces
 package rawang_pkg;
 
-  // evaluator size: 4 lanes (one polynomial each) or 2 lanes (two polynomials each)
-  parameter int LANES = 4;
+  // evaluator size: 4 lanes (one polynomial each) or 2 lanes (two polynomials each);
+  // two lanes give the cell count nearest the planned size (see the trial synthesis record)
+  parameter int LANES = 2;
   localparam int TERMS = 20;
   localparam int JOB_CYCLES = TERMS * 4 / LANES;
   localparam int ITERATIONS = 4;
