@@ -170,7 +170,10 @@ Coefficient sets
   A write to a set's constants or mantissas while the set is active or in use returns
   SLVERR and changes nothing. CTRL.SET may change at any time. Points already accepted
   keep their set. A point is accepted only when the current tile was made for the
-  active set, so after a set switch points wait for a tile of the new set.
+  active set, so after a set switch points wait for a tile of the new set. Software
+  therefore switches the set after the old tile's last point (the one with
+  ``pt_tlast``) has been accepted. A switch before it stalls the point port until the
+  set is switched back.
 
 Write and read together
   The slave performs one access at a time, the write first when both wait.

@@ -24,7 +24,7 @@ Units
 =====================  ============================================================  ==============================
 unit                   function                                                      storage
 =====================  ============================================================  ==============================
-point_input            point stream slave, normalizes line and sample                two-entry skid buffer
+point_input            point stream slave, normalizes line and sample                four-point input queue
 point_context          four point contexts, job scheduler, slot and set use counters  flops
 evaluator              monomial generator, lanes, coefficient memory, dividers        see below
 monomial_generator     the 20 monomials of a job, one per cycle                      two pipelined multipliers
@@ -195,9 +195,9 @@ Iterations
 A job is one evaluation of the four polynomials for one point, followed by the two
 divisions, the lookup and the height normalization. A point takes exactly four jobs
 with heights h0 = 0, h1, h2 and h3, where h(i+1) comes from the lookup after job i.
-The grid map uses latitude and longitude of job 3. The lookup after job 3 still runs,
-and its ``clamped`` and ``void_post`` flags count, but its height is not used. The
-four status bits are sticky over the four jobs and the map.
+The grid map uses latitude and longitude of job 3. The lookup and the height
+normalization after job 3 still run, and their flags count, but that height is not
+used. The four status bits are sticky over the four jobs and the map.
 
 Pipeline and schedule
 ---------------------
@@ -231,9 +231,10 @@ total, against 4 x 20 = 80                  57
 
 The lookup takes at most nine cycles from the latitude and longitude at its input to
 the height at its output: two cycles for the tile position, one for the bank
-addresses, one for the SRAM access, one for capture at the macro pins, two for tile
-select, half-word select and the horizontal step, and the vertical step into the
-output register. Each divider accepts one division every JOB_CYCLES cycles, so it
+addresses, one for the SRAM access, one for capture at the macro pins, one for tile
+and half-word select, one for the post differences, and one each for the horizontal
+and the vertical step. The steps use the exact identities top = 256 p00 + (p01 - p00)
+fc and hq = 256 top + (bottom - top) fr, which keep every multiplier short. Each divider accepts one division every JOB_CYCLES cycles, so it
 retires two quotient bits a cycle.
 
 Final iterations arrive in bursts: four points that entered together finish one job
@@ -242,7 +243,8 @@ point every job time, with a four-entry input queue and a multiplier that issues
 product a cycle (13 products, about 16 cycles a point), and the eight-entry result
 FIFO absorbs the bursts. A point is admitted to a context only while fewer than 12
 points are between admission and the result port, so the queue and the FIFO never
-overflow under back-pressure. The sustained rate is measured over whole rotations:
+overflow under back-pressure. With the four points that ``point_input`` holds, at most
+16 points lie between the point port and the result port. The sustained rate is measured over whole rotations:
 (t_last - t_first) / (n - 1) over at least 64 back-to-back results.
 
 Configuration accesses to coefficient memory take both macro ports for one cycle.
