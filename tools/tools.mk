@@ -11,7 +11,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # router, which takes OpenROAD Tcl
-PNR := laypnr -exit -no_splash -threads $(THREADS)
+PNR := laypnr -exit -no_splash
 
 # simulator
 SIM := poppy sim
