@@ -38,7 +38,7 @@ SIGNOFF_FUNCTION := lock,design,bench
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -182,6 +182,15 @@ $(D)/final.gds: $(D)/finish.odb scripts/merge_gds.py
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(D)/logs/gds.log 2>&1 \
 	    || { tail -20 $(D)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^merge_gds:' $(D)/logs/gds.log
+
+# picture of the finished layout, cells and macros only
+picture: $(D)/finish.png
+
+$(D)/finish.png: $(D)/finish.odb flow/picture.tcl
+	@FLOW_IN=$(D)/finish.def FLOW_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(D)/logs/picture.log 2>&1 || { tail -20 $(D)/logs/picture.log; exit 1; }
+
+PICTURE_WIDTH ?= 800
 
 # manufacturability rules on the routed design, and the case that it must fail
 check-rules: $(D)/finish.odb

@@ -14,4 +14,5 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$options $::env(FLOW_OUT)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(FLOW_OUT)
