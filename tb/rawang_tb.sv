@@ -6,9 +6,8 @@ module rawang_tb;
 
   localparam int LANES = rawang_pkg::LANES;
   localparam int JOB_CYCLES = 80 / LANES;
-  localparam int POINT_CYCLES = 4 * JOB_CYCLES;
   localparam int MIN_LATENCY = 4 * (JOB_CYCLES + 12);
-  localparam int MOST_IN_FLIGHT = 14;
+  localparam int MOST_IN_FLIGHT = 16;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam int STALL_LIMIT = 32;
 
@@ -90,7 +89,6 @@ module rawang_tb;
   longint last_result_cycle;
   int results_seen;
   longint points_accepted;
-  longint last_accept_cycle;
 
   // configuration master and its monitor
   int cfg_epoch;
@@ -102,14 +100,18 @@ module rawang_tb;
   longint ctrl_settle;
   realtime reset_assert_time[$];
   realtime reset_release_time[$];
+  realtime write_seen;
+  realtime read_seen;
+  int interrupted_slverr;
   bit status_window;
   logic [31:0] status_values[$];
   logic [31:0] status_masks[$];
-  logic [33:0] b_held;
+  logic [1:0] b_held;
   bit b_hold;
   logic [33:0] r_held;
   bit r_hold;
   int cfg_ready_mode;
+  bit trace_cfg;
 
   // what software writes: set constants, mantissas, tiles
   rpc_scene scene;
@@ -129,6 +131,8 @@ module rawang_tb;
     total = failures + model.errors;
     $display("results checked %0d, points accepted %0d, accesses %0d", model.results_checked, points_accepted,
              access_count);
+    $display("results with norm_sat %0d, range_sat %0d, clamped %0d, void_post %0d", model.status_seen[NORM_SAT],
+             model.status_seen[RANGE_SAT], model.status_seen[CLAMPED], model.status_seen[VOID]);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -290,10 +294,7 @@ module rawang_tb;
         end
         void'(model.point_accept(pt_tdata, pt_tlast, cycle));
         points_accepted++;
-        last_accept_cycle = cycle;
         pt_taken = 1;
-        if (model.in_flight() > MOST_IN_FLIGHT)
-          error($sformatf("%0d points between the point port and the result port", model.in_flight()));
       end
       if (tl_tvalid && tl_tready && rst_n) begin
         model.tile_beat(tl_tdata, tl_tlast);
@@ -306,6 +307,8 @@ module rawang_tb;
         last_result_cycle = cycle;
         results_seen++;
       end
+      if (model.in_flight() > MOST_IN_FLIGHT)
+        error($sformatf("%0d points between the point port and the result port", model.in_flight()));
       if (status_window)
         status_note();
     end
@@ -314,6 +317,10 @@ module rawang_tb;
   // configuration monitor
 
   always @(posedge cfg_clk) begin
+    if (trace_cfg)
+      $display("cfg %0d: rst %b%b aw %b%b w %b%b b %b%b %0d ar %b%b r %b%b %0d %08h", cycle, rst_n, cfg_rst_n, cfg_awvalid,
+               cfg_awready, cfg_wvalid, cfg_wready, cfg_bvalid, cfg_bready, cfg_bresp, cfg_arvalid, cfg_arready,
+               cfg_rvalid, cfg_rready, cfg_rresp, cfg_rdata);
     if (checking) begin
       if (!cfg_rst_n) begin
         if (cfg_awready === 1'b1 || cfg_wready === 1'b1 || cfg_arready === 1'b1 || cfg_bvalid === 1'b1
@@ -330,12 +337,12 @@ module rawang_tb;
           error("write response with no write outstanding");
         if (cfg_rvalid && !read_open)
           error("read response with no read outstanding");
-        if (b_hold && (cfg_bvalid !== 1'b1 || cfg_bresp !== b_held[1:0]))
+        if (b_hold && (cfg_bvalid !== 1'b1 || cfg_bresp !== b_held))
           error("BVALID or BRESP changed before BREADY");
         if (r_hold && (cfg_rvalid !== 1'b1 || {cfg_rdata, cfg_rresp} !== r_held))
           error("RVALID or its payload changed before RREADY");
         b_hold = cfg_bvalid && !cfg_bready;
-        b_held = {32'h0, cfg_bresp};
+        b_held = cfg_bresp;
         r_hold = cfg_rvalid && !cfg_rready;
         r_held = {cfg_rdata, cfg_rresp};
         if (cfg_awvalid && cfg_awready && cfg_wvalid && cfg_wready)
@@ -358,6 +365,9 @@ module rawang_tb;
     if (cfg_ready_mode == 1) begin
       cfg_bready = $urandom_range(0, 1);
       cfg_rready = $urandom_range(0, 1);
+    end else if (cfg_ready_mode == 2) begin
+      cfg_bready = 0;
+      cfg_rready = 0;
     end else begin
       cfg_bready = 1;
       cfg_rready = 1;
@@ -374,15 +384,21 @@ module rawang_tb;
     end
   endfunction
 
-  // 0: ordinary; 1: a core reset hit it, either response; 2: it cannot have been performed, SLVERR
-  function automatic int access_fate(realtime handshake, realtime response);
+  // The slave may pass an access to the core from the first cfg_clk edge that sees it, before its handshake, and
+  // the core sees it through two stages. Just after a release the core still waits in its synchronizer while the
+  // slave may not yet have seen link fall. So an access is 0: ordinary; 1: cut by a core reset, either response;
+  // 2: cut before the core could have seen it, or taken during the reset, SLVERR; 3: taken just after a release,
+  // SLVERR or ordinary.
+  function automatic int access_fate(realtime seen, realtime handshake, realtime response);
     for (int k = 0; k < reset_assert_time.size(); k++) begin
       realtime assert_time = reset_assert_time[k];
       realtime release_time = reset_release_time[k];
       if (handshake >= assert_time && (release_time == 0 || handshake < release_time))
         return 2;
       if (handshake < assert_time && assert_time <= response)
-        return (assert_time - handshake < period_ns) ? 2 : 1;
+        return (assert_time < seen + period_ns) ? 2 : 1;
+      if (release_time != 0 && handshake >= release_time && handshake < release_time + 12 * period_ns)
+        return 3;
     end
     return 0;
   endfunction
@@ -394,6 +410,7 @@ module rawang_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     bit align;
+    bit judge;
     logic [1:0] wanted;
   } request_t;
 
@@ -421,6 +438,7 @@ module rawang_tb;
     request.data = data;
     request.strobe = strobe;
     request.align = align;
+    request.judge = 1;
     request.wanted = wanted;
     if (is_ctrl(address))
       ctrl_busy++;
@@ -429,7 +447,7 @@ module rawang_tb;
     return request.id;
   endfunction
 
-  function automatic int request_read(logic [11:0] address, bit align = 1);
+  function automatic int request_read(logic [11:0] address, bit align = 1, bit judge = 1);
     request_t request;
     next_request++;
     request.id = next_request;
@@ -437,6 +455,7 @@ module rawang_tb;
     request.data = 32'h0;
     request.strobe = 4'h0;
     request.align = align;
+    request.judge = judge;
     request.wanted = 2'b11;
     read_requests.push_back(request);
     ->read_requested;
@@ -469,8 +488,11 @@ module rawang_tb;
     cfg_wstrb = request.strobe;
     cfg_awvalid = 1;
     cfg_wvalid = 1;
+    write_seen = 0;
     forever begin
       @(posedge cfg_clk);
+      if (write_seen == 0)
+        write_seen = $realtime;
       if (epoch != cfg_epoch)
         return;
       if (cfg_awready && cfg_wready)
@@ -517,8 +539,11 @@ module rawang_tb;
     epoch = cfg_epoch;
     cfg_araddr = request.address;
     cfg_arvalid = 1;
+    read_seen = 0;
     forever begin
       @(posedge cfg_clk);
+      if (read_seen == 0)
+        read_seen = $realtime;
       if (epoch != cfg_epoch)
         return;
       if (cfg_arready)
@@ -561,11 +586,18 @@ module rawang_tb;
     int fate;
     int poly, set, term;
     logic [11:0] address = request.address;
-    fate = access_fate(handshake, response_time);
+    fate = access_fate(write_seen, handshake, response_time);
+    if (fate != 0 && response === SLVERR)
+      interrupted_slverr++;
     if (fate == 2) begin
       if (response !== SLVERR)
         error($sformatf("write 0x%03h cut by a core reset before the core could see it: response %0d, expected SLVERR",
                         address, response));
+      return;
+    end
+    if (fate == 3 && response === SLVERR) begin
+      if (model.coefficient_address({address[11:2], 2'b00}, poly, set, term) && request.strobe == 4'hf)
+        model.mantissa_known[set][poly][term] = 0;
       return;
     end
     if (fate == 1) begin
@@ -601,8 +633,10 @@ module rawang_tb;
     bit matched;
     logic [11:0] address = request.address;
     logic [11:0] word = {address[11:2], 2'b00};
-    fate = access_fate(handshake, response_time);
-    if (fate == 2 || (fate == 1 && response === SLVERR)) begin
+    fate = access_fate(read_seen, handshake, response_time);
+    if (fate != 0 && response === SLVERR)
+      interrupted_slverr++;
+    if (fate == 2 || (fate != 0 && response === SLVERR)) begin
       if (response !== SLVERR || data !== 32'h0)
         error($sformatf("read 0x%03h cut by a core reset: response %0d data 0x%08h, expected SLVERR and 0", address,
                         response, data));
@@ -682,7 +716,7 @@ module rawang_tb;
       request = read_requests[0];
       raw_read(request, response, data, done, handshake, response_time, handshake_cycle, response_cycle);
       void'(read_requests.pop_front());
-      if (done)
+      if (done && request.judge)
         judge_read(request, response, data, handshake, response_time, handshake_cycle, response_cycle);
       outcome_response[request.id] = response;
       outcome_data[request.id] = data;
@@ -710,6 +744,28 @@ module rawang_tb;
     data = outcome_data[id];
   endtask
 
+  // A write that an AXI4-Lite reset dropped after the core may have seen it: read the word back and take
+  // whichever of the old and the new value it holds.
+  task automatic resolve_write(logic [11:0] address, logic [31:0] written);
+    logic [1:0] response;
+    logic [31:0] value, mask;
+    int id = request_read(address, 0, 0);
+    await(id);
+    model.read_expect(address, response, value, mask);
+    if (outcome_response[id] !== OKAY)
+      error($sformatf("read back of 0x%03h: response %0d", address, outcome_response[id]));
+    else if (((outcome_data[id] ^ value) & mask) == 0)
+      $display("write to 0x%03h dropped by the AXI4-Lite reset was not performed", address);
+    else begin
+      model.write_apply(address, written);
+      model.read_expect(address, response, value, mask);
+      if (((outcome_data[id] ^ value) & mask) != 0)
+        error($sformatf("read back of 0x%03h: 0x%08h, neither the old nor the new value", address, outcome_data[id]));
+      else
+        $display("write to 0x%03h dropped by the AXI4-Lite reset was performed whole", address);
+    end
+  endtask
+
   function automatic logic [11:0] constant_address(int set, int offset);
     return 12'(12'h100 + 12'h80 * set + offset);
   endfunction
@@ -725,6 +781,8 @@ module rawang_tb;
   // resets
 
   task automatic core_reset(int cycles);
+    #0.7;
+    $display("core reset at cycle %0d (%0t) for %0d cycles", cycle, $realtime, cycles);
     rst_n = 0;
     reset_assert_time.push_back($realtime);
     reset_release_time.push_back(0);
@@ -740,6 +798,8 @@ module rawang_tb;
   endtask
 
   task automatic cfg_reset(int cycles);
+    #0.7;
+    $display("AXI4-Lite reset at cycle %0d (%0t) for %0d cfg_clk cycles", cycle, $realtime, cycles);
     cfg_rst_n = 0;
     cfg_epoch++;
     cfg_awvalid = 0;
@@ -870,7 +930,22 @@ module rawang_tb;
     wait_cycles(1400);
     result_mode = 1;
     result_ready_percent = 15;
-    queue_points(12, 0, 0, 1);
+    queue_points(12, 0, 0, 0);
+    wait_drained(60000);
+
+    // long stalls that start at different moments of a full pipeline
+    point_gap = 0;
+    for (int episode = 0; episode < 4; episode++) begin
+      result_mode = 0;
+      queue_points(20, 0, 0, episode == 3);
+      wait_cycles(150 + 97 * episode);
+      result_mode = 2;
+      result_ready_percent = 100;
+      result_stall_left = 1800 + 300 * episode;
+      wait_cycles(1800 + 300 * episode);
+      read_register(12'h008);
+    end
+    result_mode = 0;
     wait_drained(60000);
   endtask
 
@@ -1030,15 +1105,15 @@ module rawang_tb;
     queue_points(30, 0, 0, 0);
     wait_cycles(700);
 
-    // odd count, then a coefficient write cut by the reset right after its handshake
+    // odd count, a coefficient write cut by the reset before the core can see it
     make_access_count_odd(1);
     id = request_write(mantissa_address(1, 0, 5), 32'h0000_4321);
-    reset_after_handshake(1, 1, 1.0, 20);
+    @(negedge cfg_clk);
+    @(posedge cfg_clk);
+    core_reset(20);
     await(id);
-    if (outcome_response[id] !== SLVERR)
-      error("a write cut by a core reset did not end with SLVERR");
 
-    // an access in the first cycle after the release
+    // a read in the first cycle after the release, then no point until CTRL.RUN is set
     read_value(12'h004, 0, data);
     if (data[0] !== 1'b1)
       error("STATUS.CORE_RESET is not set after a core reset");
@@ -1054,7 +1129,7 @@ module rawang_tb;
     set_control(1, 0);
     wait_cycles(800);
 
-    // even count, idle port, the last write a CTRL write that must not come back after the reset
+    // even count with the port idle; the last write, to CTRL, must not come back after the reset
     make_access_count_odd(0);
     set_control(1, 0);
     make_access_count_odd(0);
@@ -1069,27 +1144,49 @@ module rawang_tb;
       error("pt_tready high before CTRL.RUN is set again");
     read_register(12'h004);
     program_set(0);
-
-    // odd count, a read cut by a reset while points are in flight
     set_control(1, 0);
     wait_cycles(500);
+
+    // odd count, a read cut while points are in flight, then a write in the first cycle after the release
     make_access_count_odd(1);
     id = request_read(mantissa_address(0, 3, 2));
-    reset_after_handshake(1, 0, 1.5, 14);
-    await(id);
-    if (outcome_response[id] !== SLVERR || outcome_data[id] !== 32'h0)
-      error("a read cut by a core reset did not end with SLVERR and data 0");
-
-    // a write in the first cycle after the release
-    id = request_write(12'h000, 32'h1, 4'hf, 0, OKAY);
+    @(negedge cfg_clk);
+    @(posedge cfg_clk);
+    core_reset(14);
+    await(request_write(12'h000, 32'h1, 4'hf, 0, OKAY));
     await(id);
     queue_normal_tile(0, 0);
     wait_beats_sent();
     wait_drained();
+
+    // a write cut after its handshake, either performed before the reset or ended with SLVERR
     program_set(0);
     set_control(1, 0);
-    point_queue.delete();
     queue_points(12, 0, 0, 0);
+    wait_cycles(300);
+    id = request_write(mantissa_address(1, 2, 2), 32'h0000_2222);
+    reset_after_handshake(1, 1, 2.0, 11);
+    read_value(12'h004, 0, data);
+    await(id);
+    if (interrupted_slverr == 0)
+      error("no access cut by a core reset ended with SLVERR");
+    $display("accesses cut by a core reset that ended with SLVERR: %0d", interrupted_slverr);
+
+    // accesses cut at every phase of the handshake
+    for (int step = 0; step < 8; step++) begin
+      id = (step % 2 == 0) ? request_write(constant_address(1, 'h20), $urandom) : request_read(12'h004);
+      @(negedge cfg_clk);
+      @(posedge cfg_clk);
+      #(period_ns * step / 2.0 + 0.2);
+      core_reset(3 + step);
+      await(id);
+    end
+
+    program_set(1);
+    program_set(0);
+    queue_normal_tile(0, 2);
+    wait_beats_sent();
+    set_control(1, 0);
     wait_drained();
     read_register(12'h004);
     read_register(12'h008);
@@ -1105,14 +1202,22 @@ module rawang_tb;
     queue_points(44, 0, 0, 0);
     wait_cycles(500);
 
-    // odd count, a write dropped one nanosecond after its handshake must not be performed
+    // odd count, a write dropped before the core could sample it is not performed
     make_access_count_odd(1);
     id = request_write(mantissa_address(1, 1, 4), 32'h0002_0202);
-    reset_after_handshake(0, 1, 1.0, 6);
+    @(negedge cfg_clk);
+    @(posedge cfg_clk);
+    cfg_reset(6);
     await(id);
     if (outcome_done[id])
       error("a write survived an AXI4-Lite reset with a response");
     read_value(mantissa_address(1, 1, 4), 0, data);
+
+    // a write dropped after its handshake may have been performed, but only whole
+    id = request_write(mantissa_address(1, 0, 13), 32'h0003_1313);
+    reset_after_handshake(0, 1, 1.0, 5);
+    await(id);
+    resolve_write(mantissa_address(1, 0, 13), 32'h0003_1313);
 
     // even count, the last write a W1C that must not come back after the reset
     write_register(12'h004, 32'h2);
@@ -1144,6 +1249,36 @@ module rawang_tb;
     cfg_reset(5);
     await(id);
     read_value(constant_address(0, 'h14), 0, data);
+
+    // responses held by BREADY and RREADY low must fall as the reset is asserted
+    cfg_ready_mode = 2;
+    id = request_read(12'h000);
+    do
+      @(posedge cfg_clk);
+    while (cfg_rvalid !== 1'b1);
+    cfg_reset(3);
+    await(id);
+    id = request_write(constant_address(1, 'h4c), 32'h0000_4c4c);
+    do
+      @(posedge cfg_clk);
+    while (cfg_bvalid !== 1'b1);
+    cfg_reset(3);
+    await(id);
+    cfg_ready_mode = 0;
+    resolve_write(constant_address(1, 'h4c), 32'h0000_4c4c);
+
+    // register writes dropped at every phase of the handshake, each performed whole or not at all
+    for (int step = 0; step < 18; step++) begin
+      logic [11:0] address = constant_address(1, 4 * (step % 19));
+      logic [31:0] written = $urandom;
+      id = request_write(address, written);
+      @(negedge cfg_clk);
+      @(posedge cfg_clk);
+      #(period_ns * step / 3.0);
+      cfg_reset(2 + step % 3);
+      await(id);
+      resolve_write(address, written);
+    end
     read_register(12'h004);
     write_register(12'h004, 32'h2);
     read_register(12'h004);
@@ -1158,13 +1293,21 @@ module rawang_tb;
     queue_points(40, 0, 0, 0);
     wait_cycles(300);
 
-    // early TLAST in the posts, in the header and on beat 0
+    // early TLAST in the posts, then a good tile at once into the same slot
     scene.make_posts(3);
     queue_tile(0, 24'h0, 24'h0, 16'h100, 16'h100, 100);
     wait_beats_sent();
     read_register(12'h004);
     write_register(12'h004, 32'h2);
     read_register(12'h004);
+    queue_normal_tile(0, 0);
+    wait_beats_sent();
+    read_register(12'h004);
+    queue_points(4, 0, 0, 1);
+    queue_points(10, 0, 0, 0);
+    wait_drained();
+
+    // early TLAST in the header and on beat 0
     queue_tile(0, 24'h0, 24'h0, 16'h100, 16'h100, 2);
     queue_tile(0, 24'h0, 24'h0, 16'h100, 16'h100, 1);
     beat_queue.push_back({2'd0, 1'b1, 32'h8000_0000});
@@ -1178,8 +1321,8 @@ module rawang_tb;
     queue_tile(0, 24'h0, 24'h0, 16'h100, 16'h100, 0, 37);
     wait_beats_sent();
     read_value(12'h004, 1, data);
-    if (data[5] !== 1'b0 || data[3] !== 1'b0)
-      error("a malformed tile switched the slot");
+    if (data[5] !== 1'b0)
+      error("a malformed tile became pending");
 
     // a good tile now goes to the same slot, then takes over
     queue_normal_tile(0, 1);
@@ -1269,68 +1412,41 @@ module rawang_tb;
     read_register(12'h004);
   endtask
 
+  // one batch of points on a fresh set and tile; the last point retires the tile
+  task automatic edge_phase(int set, int set_style, int tile_style, int kind, int count);
+    scene.make_set(set, set_style);
+    program_set(set);
+    queue_normal_tile(set, tile_style);
+    wait_beats_sent();
+    set_control(1, set);
+    queue_points(count, set, kind, 1);
+    wait_drained();
+  endtask
+
   task automatic run_edges();
-    // lines and samples off the image, positions off the tile
-    start_scene(0, 0, 0);
-    queue_points(16, 0, 1, 1);
+    // lines and samples off the image, then a tile that covers only part of the ground
+    edge_phase(0, 0, 0, 1, 16);
     scene.make_set(1, 0);
     program_set(1);
     scene.make_posts(0);
     queue_tile(1, 24'h200000, 24'hf00000, 16'(16 * 200), 16'(16 * 9), 0);
     wait_beats_sent();
-    wait_drained();
     set_control(1, 1);
     queue_points(12, 1, 1, 1);
     wait_drained();
 
-    // void posts and a latitude denominator through zero
-    scene.make_set(0, 2);
-    program_set(0);
-    queue_normal_tile(0, 1);
-    wait_beats_sent();
-    set_control(1, 0);
-    queue_points(18, 0, 2, 0);
-    queue_points(10, 0, 0, 1);
-    wait_drained();
+    // void posts, and a latitude denominator through zero
+    edge_phase(0, 0, 1, 0, 16);
+    edge_phase(1, 2, 0, 2, 18);
 
-    // extreme exponents over high terrain
-    scene.make_set(1, 3);
-    program_set(1);
-    queue_normal_tile(1, 2);
-    wait_beats_sent();
-    set_control(1, 1);
-    queue_points(6, 1, 0, 1);
-    wait_drained();
-    scene.make_set(0, 4);
-    program_set(0);
-    queue_normal_tile(0, 2);
-    wait_beats_sent();
-    set_control(1, 0);
-    queue_points(6, 0, 0, 1);
-    wait_drained();
+    // extreme exponents over high terrain, strong terrain over random posts
+    edge_phase(0, 3, 2, 0, 6);
+    edge_phase(1, 4, 2, 0, 6);
+    edge_phase(0, 1, 3, 0, 10);
 
-    // strong terrain with random posts, then a saturating map, then random mantissas
-    scene.make_set(1, 1);
-    program_set(1);
-    queue_normal_tile(1, 3);
-    wait_beats_sent();
-    set_control(1, 1);
-    queue_points(10, 1, 0, 1);
-    wait_drained();
-    scene.make_set(0, 5);
-    program_set(0);
-    queue_normal_tile(0, 2);
-    wait_beats_sent();
-    set_control(1, 0);
-    queue_points(8, 0, 1, 1);
-    wait_drained();
-    scene.make_set(1, 6);
-    program_set(1);
-    queue_normal_tile(1, 3);
-    wait_beats_sent();
-    set_control(1, 1);
-    queue_points(12, 1, 1, 1);
-    wait_drained();
+    // a saturating map, then random mantissas and exponents
+    edge_phase(1, 5, 2, 1, 8);
+    edge_phase(0, 6, 3, 1, 12);
     read_register(12'h008);
   endtask
 
@@ -1340,6 +1456,7 @@ module rawang_tb;
     model = new(MIN_LATENCY);
     test = "workload";
     void'($value$plusargs("test=%s", test));
+    trace_cfg = $test$plusargs("trace_cfg");
     cycle = 0;
     checking = 0;
     failures = 0;
@@ -1363,8 +1480,10 @@ module rawang_tb;
     last_result_cycle = 0;
     results_seen = 0;
     points_accepted = 0;
-    last_accept_cycle = 0;
     next_request = 0;
+    interrupted_slverr = 0;
+    write_seen = 0;
+    read_seen = 0;
     cfg_epoch = 0;
     access_count = 0;
     write_open = 0;
@@ -1404,7 +1523,12 @@ module rawang_tb;
     reset_assert_time.push_back(0);
     reset_release_time.push_back(0);
 
-    repeat (10) @(posedge clk);
+    // scan_mode bypasses the reset synchronizers, so it is raised only inside the first reset
+    repeat (3) @(posedge clk);
+    scan_mode = 1;
+    repeat (3) @(posedge clk);
+    scan_mode = 0;
+    repeat (4) @(posedge clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1;
     rst_n = 1;

@@ -221,6 +221,7 @@ package rpc_model_pkg;
     int first_open;
     int min_latency;
     int results_checked;
+    int status_seen[4];
     int errors;
     bit trace;
 
@@ -228,6 +229,8 @@ package rpc_model_pkg;
       min_latency = min_latency_cycles;
       errors = 0;
       results_checked = 0;
+      for (int k = 0; k < 4; k++)
+        status_seen[k] = 0;
       trace = 0;
       for (int slot = 0; slot < 2; slot++)
         for (int b = 0; b < 4; b++)
@@ -481,6 +484,9 @@ package rpc_model_pkg;
                        expected.tag, $signed(expected.y), $signed(expected.x), expected.status,
                        points[first_open].line, points[first_open].sample, points[first_open].slot,
                        points[first_open].set));
+      for (int k = 0; k < 4; k++)
+        if (expected.status[k])
+          status_seen[k]++;
       points[first_open].done = 1;
       points[first_open].left = cycle;
       first_open++;

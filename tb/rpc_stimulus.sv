@@ -41,7 +41,7 @@ package rpc_stimulus_pkg;
     endfunction
 
     // style 0 ordinary, 1 strong terrain, 2 latitude denominator through zero, 3 and 4 extreme exponents,
-    // 5 saturating map, 6 random mantissas and exponents
+    // 5 offsets far off the image and a saturating x, 6 random mantissas and exponents
     function void make_set(int set, int style);
       set_t value;
       real c[4][20];
@@ -143,11 +143,10 @@ package rpc_stimulus_pkg;
       value.map_y[4] = 24'(-2000);
       value.map_y[5] = 24'(500);
       if (style == 5) begin
+        value.line_offset = 24'hf00000;
+        value.sample_offset = 24'hf00000;
         value.map_shift_x = 5'd0;
-        value.map_shift_y = 5'd3;
         value.map_x[1] = 24'h7fffff;
-        value.map_y[2] = 24'h800000;
-        value.map_y[0] = 24'h7fffff;
       end
       set_value[set] = value;
     endfunction
@@ -192,7 +191,7 @@ package rpc_stimulus_pkg;
         if (style == 3)
           height = $urandom_range(0, 65535) - 32768;
         tile_post[row][column] = 16'(height);
-        if (style == 1 && $urandom_range(0, 99) < 4)
+        if (style == 1 && $urandom_range(0, 99) < 12)
           tile_post[row][column] = 16'h8000;
         if (style == 1 && row >= 20 && row < 26 && column >= 30 && column < 34)
           tile_post[row][column] = 16'h8000;
