@@ -127,6 +127,9 @@ address         access  fields
 ==============  ======  ===========================================================
 
 Writes to STATUS bits other than 0 and 1 are ignored. A write of STATUS returns OKAY.
+CURRENT_SLOT and CURRENT_SET describe the current tile only while TILE_CURRENT is 1.
+Otherwise CURRENT_SET reads 0 and CURRENT_SLOT keeps the slot that was last current
+(0 after a core reset).
 
 Set constants, set S at base 0x100 + 0x80 S:
 
@@ -189,17 +192,25 @@ Core reset (``rst_n``)
   ``rs_tvalid`` are low. Points are accepted again only after software has set
   CTRL.RUN. A tile stream cut by the reset is lost and must be sent again whole.
 
+  After a core reset set 0 is the active set, so its constants and mantissas refuse
+  writes. Software first writes CTRL with SET = 1 and RUN = 0, programs set 0, and then
+  writes CTRL with SET = 0 and RUN = 1 (or programs set 1 and runs on it).
+
   On the AXI4-Lite side the slave keeps running. Within three ``cfg_clk`` cycles of
   the reset its READY signals are low. An access that the slave had passed to the core
   and that the core had not acknowledged ends with SLVERR (read data 0). An access
-  already acknowledged ends normally. Accesses are taken again once the core has left
+  already acknowledged ends normally. Because the slave passes an access to the core as
+  soon as it is accepted, an access that meets the reset within a cycle or two may end
+  either way, so software treats an OKAY that overlaps a core reset like any other
+  access made before the reset. Accesses are taken again once the core has left
   reset.
 
 AXI4-Lite reset (``cfg_rst_n``)
   Drops the slave's transaction without a response. The core keeps running, points
-  and tiles included. An access that the core had already sampled is performed whole;
-  one it had not is not performed. After the reset the slave takes accesses again as
-  soon as the core has seen the request low.
+  and tiles included. An access that the core had already sampled may be performed or
+  not, but always whole: a constant or a mantissa is either written completely or left
+  as it was. After the reset the slave takes accesses again as soon as the core has
+  seen the request low.
 
 Both together
   As a core reset, with the slave's transaction dropped.

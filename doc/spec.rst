@@ -364,9 +364,11 @@ Quotients, evaluator to terrain_lookup
   At two lanes the bound is 64 cycles.
 
 Height, terrain_lookup to point_context
-  ``height_valid`` (one cycle), ``height_ctx``, ``height_h`` (norm_t), ``height_lat``,
-  ``height_lon`` and the flags ``norm_sat``, ``clamped``, ``void_post``, ``range_sat``
-  of this job. At most 12 cycles after ``div_valid``.
+  ``height_valid`` (one cycle), ``height_ctx``, ``height_h`` (norm_t) and the flags
+  ``norm_sat``, ``clamped`` and ``void_post`` of this job, exactly 12 cycles after
+  ``div_valid`` (nine for the lookup, three for the height normalization).
+  ``point_context`` captures latitude, longitude and ``range_sat`` itself at
+  ``div_valid``, so they do not travel through the lookup.
 
 Final point, point_context to grid_map
   ``map_valid``, ``map_ready``, ``map_lat``, ``map_lon`` (quot_t), ``map_set``,

@@ -47,3 +47,8 @@ reason = "scan_mode bypasses the reset synchronizers, so in shift the tester dri
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk to cfg_clk; it is transparent while clk is low, so the cfg_clk flop after it takes the bit of the previous shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register field uses write-data bits 31:30"
