@@ -33,12 +33,12 @@ STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
-CI_STEPS := signoff-function synth floorplan place check scan-sim reset-xcheck equiv signoff-early
-SIGNOFF_FUNCTION := lock,design,bench
+CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,6 +120,14 @@ check: $(PLACED).odb
 scan-sim: $(PLACED).v
 	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(PLACED).v $(D)/scan_sim
 
+# scan shift through every chain of the routed netlist
+scan-sim-final: $(D)/finish.odb
+	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(D)/finish.v $(D)/scan_sim_final
+
+# unit tests: model arithmetic, lookup latency, divider cycle count
+unit:
+	@sh tests/unit/run.sh
+
 # four-state simulation: no control output unknown after reset
 reset-xcheck:
 	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck
@@ -149,8 +157,22 @@ signoff-early: $(PLACED).odb
 
 signoff-ci: signoff-function signoff-early
 
+# The project's own checks of what sign-off does not measure, each run even when one before it fails
+OWN_CHECKS := unit reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 signoff: $(D)/finish.odb $(D)/final.gds
-	signoff run $(CONFIG)
+	@status=0; signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Every CI step runs, and the last line counts them.
 ci:

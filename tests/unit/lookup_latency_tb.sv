@@ -5,7 +5,7 @@ module lookup_latency_tb;
   import rpc_model_pkg::*;
 
   // The height leaves terrain_lookup normalized, so its ports show the lookup's nine cycles and the three of the
-  // height normalization together.
+  // height normalization together. The interpolated height is also read inside the unit, where the lookup ends.
   localparam int LOOKUP_CYCLES = 9;
   localparam int NORMALIZATION_CYCLES = 3;
   localparam int MOST_CYCLES = LOOKUP_CYCLES + NORMALIZATION_CYCLES;
@@ -47,6 +47,7 @@ module lookup_latency_tb;
   rpc_model model;
   int failures;
   int most;
+  int most_lookup;
   int fewest;
   longint cycle;
 
@@ -84,6 +85,7 @@ module lookup_latency_tb;
     longint rp, cp, r, c, fr, fc, p00, p01, p10, p11, hq, h;
     longint start;
     int cycles;
+    int lookup_cycles;
 
     rp = tile_position(longint'(lat), tile_header[slot].row_offset, tile_header[slot].row_scale, clamped);
     cp = tile_position(longint'(lon), tile_header[slot].col_offset, tile_header[slot].col_scale, clamped);
@@ -114,6 +116,18 @@ module lookup_latency_tb;
     div_valid = 0;
     div_lat = quot_t'($urandom);
     div_lon = quot_t'($urandom);
+    // interpolated height inside the unit, before the height normalization
+    do
+      @(posedge clk);
+    while (!u_lookup.stage_valid[LOOKUP_CYCLES] && cycle - start < 40);
+    lookup_cycles = int'(cycle - start);
+    if (lookup_cycles > most_lookup)
+      most_lookup = lookup_cycles;
+    if (longint'(u_lookup.height_fixed) != hq) begin
+      failures++;
+      $display("FAIL lat %0d lon %0d: interpolated height %0d after %0d cycles, expected %0d", lat, lon,
+               u_lookup.height_fixed, lookup_cycles, hq);
+    end
     do
       @(posedge clk);
     while (!height_valid && cycle - start < 40);
@@ -140,6 +154,7 @@ module lookup_latency_tb;
     model = new(0);
     failures = 0;
     most = 0;
+    most_lookup = 0;
     fewest = 1000;
     cycle = 0;
     rst_n = 0;
@@ -188,6 +203,11 @@ module lookup_latency_tb;
 
     $display("lookup and height normalization %0d to %0d cycles over %0d lookups, limit %0d + %0d", fewest, most,
              LOOKUPS, LOOKUP_CYCLES, NORMALIZATION_CYCLES);
+    $display("lookup alone %0d cycles at most, limit %0d", most_lookup, LOOKUP_CYCLES);
+    if (most_lookup > LOOKUP_CYCLES) begin
+      failures++;
+      $display("FAIL lookup alone takes %0d cycles", most_lookup);
+    end
     if (most > MOST_CYCLES) begin
       failures++;
       $display("FAIL lookup latency %0d cycles", most);

@@ -20,7 +20,7 @@ verilator $flags --Mdir $out/divider --top-module divider_cycles_tb -o check \
 status=0
 for test in model lookup divider; do
   if $out/$test/check > $out/$test.log 2>&1 && grep -q " PASS$" $out/$test.log; then
-    grep -h "cycles over\|divider takes" $out/$test.log || true
+    grep -h "cycles over\|cycles at most\|divider takes" $out/$test.log || true
     echo "$test passed"
   else
     grep -h "FAIL" $out/$test.log | head -20
