@@ -38,7 +38,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture feed-points
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,6 +204,15 @@ $(D)/final.gds: $(D)/finish.odb scripts/merge_gds.py
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(D)/logs/gds.log 2>&1 \
 	    || { tail -20 $(D)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^merge_gds:' $(D)/logs/gds.log
+
+# feed points of the grid for the drop analysis, where the chip's TopMetal2 straps cross
+FEED_PITCH := 150
+FEED_OFFSET := 75
+
+feed-points: $(D)/finish.odb scripts/feed_points.tcl
+	@FLOW_IN=$(D)/finish.def FLOW_OUT=signoff/feed_points.toml FEED_PITCH=$(FEED_PITCH) FEED_OFFSET=$(FEED_OFFSET) \
+	    openroad -no_init -exit scripts/feed_points.tcl > $(D)/logs/feed_points.log 2>&1 || { tail -20 $(D)/logs/feed_points.log; exit 1; }
+	@grep '^feed_points:' $(D)/logs/feed_points.log
 
 # picture of the finished layout, cells and macros only
 picture: $(D)/finish.png

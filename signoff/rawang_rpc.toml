@@ -1,5 +1,5 @@
 # Rawang-RPC as built: modes, macros, results and the scan that layout adds
-include = "signoff/rawang_rpc.limits.toml"
+include = ["signoff/rawang_rpc.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 # cfg_clk is clk divided by two outside the block, with a fixed phase to it
