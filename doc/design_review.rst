@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw
 only the requirements and the plan. Each finding below has its failing case, the fix
 that is now in the specification, and the test or run that covers it. Rows DR-14 to
-DR-17 come from a second review of the plan. Bench runs are named by their
+DR-17 come from a second review of the plan, and DR-18 from the first floorplan. Bench runs are named by their
 ``+test=`` argument (see ``design.json``).
 
 Findings
@@ -98,7 +98,9 @@ Findings
        models that as zero, so hold across the crossing passes and fails in silicon.
      - medium
      - A source latency window of 0 to 0.6 ns on ``cfg_clk`` in ``func``, stated in
-       :doc:`integration`.
+       :doc:`integration`. The constraints model it as a fixed 0.3 ns latency with 0.3
+       ns more uncertainty between the two clocks, both ways, because a min/max
+       latency also charged 0.6 ns of hold to paths inside ``cfg_clk``.
      - sign-off timing in ``func`` at both corners; the early sign-off run checks the
        constraint
    * - DR-11
@@ -152,3 +154,14 @@ Findings
      - Monomials are signed 20-bit with 16 fraction bits, and the lane multipliers
        take 20-bit operands. The 42-bit accumulator still cannot overflow.
      - bench ``edges`` (normalized values near -2 and +2)
+   * - DR-18
+     - Found in the first floorplan. A rail's via stack lands on Metal5 with a 0.62 um
+       pad, which leaves 0.01 um to a bus wire on the next track against a 0.21 um
+       rule. So at each TopMetal1 strap the landings block three of the nine reserved
+       Metal5 tracks that cross a row, not one.
+     - medium
+     - No change in the block. The blocked positions are local to the strap width and
+       are listed for the chip's bus router in :doc:`integration`. A Metal4 jog in each
+       stack would move the landing off the reserved phase; it was not built.
+     - the manufacturability check (no signal wiring on reserved tracks); the
+       integration notes

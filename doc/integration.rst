@@ -56,19 +56,30 @@ Reserved tracks
 ---------------
 
 Every fourth Metal4 and Metal5 routing track over the block is reserved for the chip's
-top-level buses, and the block puts no signal wiring on them. The grid's via stacks
-from each Metal1 rail to the TopMetal1 straps land on Metal5 at every rail, so one
-reserved Metal5 track in nine carries a short supply landing under each TopMetal1
-strap. The chip's bus router must treat those landings as supply metal.
+top-level buses, and the block puts no signal wiring on them. They are the tracks
+2, 6, 10 and so on of each layer's grid, counted from the block's origin: Metal4 has a
+0.48 um pitch (one reserved track every 1.92 um) and Metal5 a 0.42 um pitch (every
+1.68 um).
+
+The grid's via stacks from each Metal1 rail to the TopMetal1 straps land on Metal5 at
+every rail, under every TopMetal1 strap (2.2 um wide). A landing pad is 0.62 um tall,
+so it sits on its own track and is too close to a wire on either neighbour. Of the
+nine reserved Metal5 tracks that cross four rows, three are blocked this way over the
+width of each strap. The chip's bus router must treat the landings as supply metal
+and step around them there. The block's LEF abstract also covers the reserved tracks
+over the SRAM macros, whose own metal reaches Metal4 and whose Metal5 straps
+cross them.
 
 Power
 -----
 
 The block's grid uses Metal5 (over the macros only) and TopMetal1 (straps running
-north-south over the whole block, the keep-out included). The chip feeds VDD and VSS
-through TopMetal2 straps that cross the TopMetal1 straps at a pitch of 150 um. The
-block's static drop limit is 3% of the supply on each rail at the typical corner,
-which is the block's share of the chip's budget.
+north-south over the whole block, the keep-out included, VDD and VSS interleaved, each
+net every 76.8 um). The chip feeds VDD and VSS through TopMetal2 straps of each net
+that cross the TopMetal1 straps every 150 um, the first 75 um above the block's south
+edge. The block's static drop limit is 3% of the supply on each rail at the typical
+corner, which is the block's share of the chip's budget; the drop analysis of the
+sign-off feeds the grid at exactly those crossings (``signoff/feed_points.toml``).
 
 Hand-off views
 --------------
