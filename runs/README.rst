@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a short record here. Slacks are in ns, worst
+negative slack (WNS) with the total (TNS) where it is not zero. Setup is at the slow
+corner with maximum RC, hold at the fast corner with minimum RC, unless a record says
+otherwise. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - setup WNS (TNS)
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`synthesis`
+     - four and two lanes
+     - synthesis
+     - +1.18 (ideal clocks, no wires)
+     - not timed
+     - n/a
+     - n/a
+     - 680,954 and 638,256
+   * - :doc:`first_layout`, placement
+     - four lanes, 49,503 cells
+     - placement
+     - +0.700 (ideal clocks)
+     - n/a
+     - 386 tracks on 226 edges (trial global route)
+     - n/a
+     - about 762,800 with scan
+   * - :doc:`first_layout`, routing
+     - four lanes, 55,336 cells
+     - routed and extracted; sign-off slack and electrical
+     - +1.087 (sign-off)
+     - +0.020 (sign-off)
+     - 221 tracks on 169 edges
+     - 0 router markers
+     - not recorded
+   * - :doc:`full1`
+     - two lanes, 45,100 cells after synthesis
+     - GDS, full sign-off
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
