@@ -82,10 +82,11 @@ package rpc_stimulus_pkg;
       c[2][3] = (style == 1 ? -0.25 : 0.07) + spread(0.01);
       c[1][0] = 1.0;
       c[3][0] = 1.0;
+      // the two sets differ in exponent difference, so a point read with the other set's exponents is wrong
       exponent[0] = set;
-      exponent[1] = 1 + set;
+      exponent[1] = 1 - set;
       exponent[2] = 0;
-      exponent[3] = 1;
+      exponent[3] = 1 - set;
       if (style == 1)
         for (int term = 4; term < 20; term++) begin
           c[0][term] = spread(0.03);
