@@ -444,3 +444,11 @@ formulas above. The self-checking top-level testbench compares every result and 
 AXI4-Lite response with it. Its runs are listed in :doc:`design_review` against the
 findings they cover, and the sustained workload run prints ``FIGURE point_interval N``
 and ``FIGURE lanes N``, whose product the limits hold to 320 at most.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``26be15f``, after the first full pass to GDS and
+sign-off, with all bench runs passing and 99.5% of lines and 99.2% of branches
+covered. A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the runs records.

@@ -43,9 +43,17 @@ otherwise. Area is standard-cell area without fill.
      - not recorded
    * - :doc:`full1`
      - two lanes, 45,100 cells after synthesis
-     - GDS, full sign-off
-     - see the record
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - GDS, full sign-off (FAIL: structure, mutants, record)
+     - +0.680 (sign-off)
+     - +0.088 (sign-off)
+     - 65 tracks on 53 edges (global route)
+     - 0
+     - 762,505
+   * - :doc:`full2`
+     - the same layout, rebuilt
+     - GDS, full sign-off with ``--record``
+     - +0.680 (sign-off)
+     - +0.088 (sign-off)
+     - 65 tracks on 53 edges (global route)
+     - 0
+     - 762,505
