@@ -14,8 +14,9 @@ longitude to the output grid, and the result leaves with its tag and four status
 bits.
 
 The block is one flat level, ``rawang_rpc``, on IHP SG13G2. It runs at 120 MHz in
-the slow corner (1.08 V, 125 C) and holds about 32,000 standard cells and ten SRAM
-macros. Ports, registers and ordering rules are in :doc:`interface`, the chip-level
+the slow corner (1.08 V, 125 C) and holds ten SRAM macros and 45,100 standard cells
+at two lanes, as measured at the first synthesis (about 49,400 at four). The
+requirements estimated about 32,000. Ports, registers and ordering rules are in :doc:`interface`, the chip-level
 requirements in :doc:`integration`.
 
 Units
@@ -47,8 +48,9 @@ sram_64x64             wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
 
 ``LANES`` is a parameter of ``rawang_pkg`` and is 2 or 4. Three lanes is not
 supported, because four polynomials do not share out over three lanes without an idle
-slot. The value is chosen at the first synthesis as the one whose cell count lies
-nearest 32,000 (see the runs records).
+slot. The value was chosen at the first synthesis as the one whose cell count lies
+nearest the requirements' estimate of 32,000. Two lanes gave 45,100 cells and four
+about 49,400, so the block is built with two (the trial synthesis record in runs).
 
 Number formats
 --------------

@@ -71,3 +71,9 @@ load_ff = 20.0
 figure = "lane_cycles_per_point"
 value = "bench_point_interval * bench_lanes"
 max = 320.0
+
+# outline at RTL freeze: 3:2 at 52% starting utilization gives a die of 1826.40 x 1220.94 um;
+# the bar leaves 1% for row and site snapping, so the outline cannot grow to buy routing room
+[[goal]]
+figure = "die_area_um2"
+max = 2250000.0
