@@ -229,9 +229,11 @@ check-rules: $(D)/finish.odb
 	grep '^check_rules:' $(D)/logs/check_rules.log || tail -20 $(D)/logs/check_rules.log; exit $$status
 
 check-rules-case: $(D)/finish.odb
-	@PNR="$(PNR)" sh tests/cases/check_rules_reserved_track.sh $< > $(D)/logs/check_rules_case.log 2>&1 \
-	    || { tail -20 $(D)/logs/check_rules_case.log; exit 1; }
-	@tail -1 $(D)/logs/check_rules_case.log
+	@for case in reserved_track supply_landing; do \
+	    PNR="$(PNR)" sh tests/cases/check_rules_$$case.sh $< > $(D)/logs/check_rules_$$case.log 2>&1 \
+	        || { tail -20 $(D)/logs/check_rules_$$case.log; exit 1; }; \
+	    tail -1 $(D)/logs/check_rules_$$case.log; \
+	done
 
 # SRAM clock arrival against the register mean at the slow corner
 macro-clock: $(D)/finish.odb

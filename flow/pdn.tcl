@@ -52,6 +52,93 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# Rail stacks off the reserved Metal5 tracks
+# A rail's stack would land on Metal5 at the rail's own y, where its 0.62 um pad blocks the
+# nearest reserved track whenever the rail lies within one track of it. The vias above the jog
+# layer move to the nearest y midway between two reserved tracks, and a stub on the jog layer
+# joins them to the vias left at the rail. The jog is at most half a reserved period, and the
+# stub lies in the strap's own Metal4 column, which is clear of the reserved Metal4 tracks.
+set landing_step [expr {round($reserved_pitch_y * $dbu)}]
+set landing_first [expr {round($free_phase_y * $dbu)}]
+set jog [[ord::get_db_tech] findLayer $rail_jog_layer]
+set jog_level [$jog getRoutingLevel]
+set jog_half_width [expr {[$jog getWidth] / 2}]
+set patch_limit [expr {round(1.0 * $dbu)}]
+set rail_level [[[ord::get_db_tech] findLayer $rail_layer] getRoutingLevel]
+
+proc via_levels {via} {
+    set levels {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} { lappend levels [$layer getRoutingLevel] }
+    }
+    return [lsort -integer $levels]
+}
+
+set moved 0
+set kept 0
+foreach net_name [list $power_net $ground_net] {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        set rail_stacks {}
+        set uppers {}
+        set lowers {}
+        set patches {}
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[$box getDX] < $patch_limit && [$box getDY] < $patch_limit \
+                    && [[$box getTechLayer] getRoutingLevel] > $jog_level} {
+                    set centre "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+                    dict lappend patches $centre $box
+                }
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            set position [$box getViaXY]
+            set levels [via_levels $via]
+            if {[lindex $levels 0] == $rail_level} {
+                dict set rail_stacks $position 1
+            }
+            if {[lindex $levels 0] >= $jog_level} {
+                dict lappend uppers $position $box
+            } elseif {[lindex $levels end] == $jog_level} {
+                dict set lowers $position $via
+            }
+        }
+        dict for {position unused} $rail_stacks {
+            lassign $position x y
+            set landing [expr {$landing_first + round(double($y - $landing_first) / $landing_step) * $landing_step}]
+            if {$landing == $y || ![dict exists $uppers $position] || ![dict exists $lowers $position]} {
+                incr kept
+                continue
+            }
+            set shift [expr {$landing - $y}]
+            foreach box [dict get $uppers $position] {
+                set upper [list [$box getBlockVia] $x $landing [$box getWireShapeType]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire {*}$upper
+            }
+            if {[dict exists $patches $position]} {
+                foreach box [dict get $patches $position] {
+                    set patch [list [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] \
+                        [expr {[$box yMax] + $shift}] [$box getWireShapeType]]
+                    odb::dbSBox_destroy $box
+                    odb::dbSBox_create $swire {*}$patch
+                }
+            }
+            set reach 0
+            foreach pad [[dict get $lowers $position] getBoxes] {
+                if {[$pad getTechLayer] eq $jog} { set reach [expr {max($reach, [$pad yMax])}] }
+            }
+            odb::dbSBox_create $swire $jog [expr {$x - $jog_half_width}] [expr {min($y, $landing) - $reach}] \
+                [expr {$x + $jog_half_width}] [expr {max($y, $landing) + $reach}] STRIPE
+            incr moved
+        }
+    }
+}
+puts "pdn: $moved rail stacks moved to land between reserved Metal5 tracks, $kept in place"
+
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net -floorplanning
 }

@@ -72,6 +72,7 @@ set top_strap_pitch 75.6
 set top_strap_offset 13.6
 set macro_strap_width 1.0
 set macro_strap_periods 8
+set rail_jog_layer Metal4
 
 # manufacturability rules
 set padding_min_signal_pins 5

@@ -219,44 +219,113 @@ report_count "cells without $padding_sites free site on each side" [llength $los
 # 3. reserved tracks
 # Tracks reserved_phase, reserved_phase + reserved_period and so on of each reserved layer, counted
 # from the die origin, belong to the chip. A signal wire or via on a reserved layer may not
-# overlap the least wire width around such a track.
-set die [$block getDieArea]
-set on_reserved {}
+# overlap the least wire width around such a track. No metal of the block, supply included, may
+# come nearer to that width than the layer's spacing, except inside the SRAM footprints, where
+# Metal4 is the macro's own.
 set reserved_stripes {}
 foreach layer_name $reserved_layers {
     set layer [$tech findLayer $layer_name]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
     set step [expr {round(($vertical ? $track_pitch_x : $track_pitch_y) * $dbu)}]
-    dict set reserved_stripes $layer_name [list $vertical $step [expr {[$layer getWidth] / 2}]]
+    dict set reserved_stripes $layer_name [list $vertical $step [expr {[$layer getWidth] / 2}] [$layer getSpacing]]
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# the reserved track nearest a shape within reach of it, or an empty list
+proc reserved_track_near {layer x0 y0 x1 y1 reach} {
+    global reserved_stripes reserved_period reserved_phase
+    lassign [dict get $reserved_stripes $layer] vertical step half_width
+    if {$vertical} {
+        lassign [list $x0 $x1] low high
+    } else {
+        lassign [list $y0 $y1] low high
+    }
+    set period [expr {$reserved_period * $step}]
+    set first [expr {$reserved_phase * $step}]
+    set index [expr {int(ceil(double($low - $half_width - $reach - $first) / $period))}]
+    set centre [expr {$first + $index * $period}]
+    if {$centre - $half_width - $reach < $high && $centre + $half_width + $reach > $low} {
+        return [list $vertical $centre [expr {$half_width + $reach}]]
+    }
+    return {}
+}
+
+# whether the part of a shape next to a reserved track lies inside one macro
+proc inside_macro {x0 y0 x1 y1 near} {
+    global macro_boxes
+    lassign $near vertical centre reach
+    if {$vertical} {
+        set x0 [expr {max($x0, $centre - $reach)}]
+        set x1 [expr {min($x1, $centre + $reach)}]
+    } else {
+        set y0 [expr {max($y0, $centre - $reach)}]
+        set y1 [expr {min($y1, $centre + $reach)}]
+    }
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$x0 >= $mx0 && $x1 <= $mx1 && $y0 >= $my0 && $y1 <= $my1} { return 1 }
+    }
+    return 0
+}
+
+proc check_near_reserved {name layer x0 y0 x1 y1 kind} {
+    global reserved_stripes near_reserved
+    lassign [dict get $reserved_stripes $layer] vertical step half_width spacing
+    set near [reserved_track_near $layer $x0 $y0 $x1 $y1 $spacing]
+    if {$near eq "" || [inside_macro $x0 $y0 $x1 $y1 $near]} return
+    lappend near_reserved "$name $kind on $layer ([um $x0], [um $y0]) to ([um $x1], [um $y1]), track at [um [lindex $near 1]]"
+}
+
+set on_reserved {}
+set near_reserved {}
 set checked_nets 0
 foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lassign [$box getViaXY] x y
+                    foreach pad [$via getBoxes] {
+                        set layer [[$pad getTechLayer] getName]
+                        if {![dict exists $reserved_stripes $layer]} continue
+                        check_near_reserved $name $layer [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
+                            [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}] "supply via"
+                    }
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                    if {![dict exists $reserved_stripes $layer]} continue
+                    check_near_reserved $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] "supply wire"
+                }
+            }
+        }
+    }
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     incr checked_nets
     foreach shape [wire_shapes $net] {
         lassign $shape layer x0 y0 x1 y1 kind
         if {![dict exists $reserved_stripes $layer]} continue
-        lassign [dict get $reserved_stripes $layer] vertical step half_width
-        if {$vertical} {
-            lassign [list $x0 $x1] low high
-        } else {
-            lassign [list $y0 $y1] low high
+        if {[reserved_track_near $layer $x0 $y0 $x1 $y1 0] ne ""} {
+            set centre [lindex [reserved_track_near $layer $x0 $y0 $x1 $y1 0] 1]
+            lappend on_reserved "$name $kind on $layer ([um $x0], [um $y0]) to ([um $x1], [um $y1]), track at [um $centre]"
         }
-        set period [expr {$reserved_period * $step}]
-        set first [expr {$reserved_phase * $step}]
-        # the nearest reserved track at or above the shape's low edge less the stripe's half width
-        set index [expr {int(ceil(double($low - $half_width - $first) / $period))}]
-        set centre [expr {$first + $index * $period}]
-        if {$centre - $half_width < $high && $centre + $half_width > $low} {
-            lappend on_reserved "[$net getName] $kind on $layer ([um $x0], [um $y0]) to ([um $x1], [um $y1]), track at [um $centre]"
-        }
+        check_near_reserved $name $layer $x0 $y0 $x1 $y1 $kind
     }
 }
 puts "check_rules: $checked_nets signal nets checked for wiring on every $reserved_period. track of $reserved_layers"
 report_count "signal wires and vias on reserved tracks" [llength $on_reserved] $on_reserved
+puts "check_rules: every net checked for metal within spacing of those tracks, outside [llength $macro_boxes] macros"
+report_count "block metal on or within spacing of reserved tracks" [llength $near_reserved] $near_reserved
 
 if {$failures > 0} {
-    puts "check_rules: $failures of 4 checks failed"
+    puts "check_rules: $failures of 5 checks failed"
     exit 1
 }
-puts "check_rules: all 4 checks passed"
+puts "check_rules: all 5 checks passed"
