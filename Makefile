@@ -259,3 +259,17 @@ $(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC)
 	@cp $(SDC_SHIFT) $(HANDOFF)/$(TOP)_shift.sdc
 	@touch $@
 	@ls $(HANDOFF)
+
+# LEF abstract for chip integration
+LEF_DB ?= $(D)/finish.odb
+LEF := $(D)/lef/$(TOP).lef
+
+.PHONY: lef
+
+lef: $(LEF)
+
+$(LEF): $(LEF_DB) scripts/write_lef.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(D)/logs
+	@FLOW_IN=$(LEF_DB) FLOW_LEF=$@ $(PNR) scripts/write_lef.tcl > $(D)/logs/write_lef.log 2>&1 \
+	    || { tail -20 $(D)/logs/write_lef.log; rm -f $@; exit 1; }
+	@grep '^write_lef: [^ ]' $(D)/logs/write_lef.log
