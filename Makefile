@@ -260,11 +260,11 @@ $(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC)
 	@touch $@
 	@ls $(HANDOFF)
 
-# LEF abstract for chip integration
+# LEF abstract for chip integration, its check against the routed database, and the case that the check must fail
 LEF_DB ?= $(D)/finish.odb
 LEF := $(D)/lef/$(TOP).lef
 
-.PHONY: lef
+.PHONY: lef check-lef check-lef-case
 
 lef: $(LEF)
 
@@ -273,3 +273,12 @@ $(LEF): $(LEF_DB) scripts/write_lef.tcl flow/settings.tcl
 	@FLOW_IN=$(LEF_DB) FLOW_LEF=$@ $(PNR) scripts/write_lef.tcl > $(D)/logs/write_lef.log 2>&1 \
 	    || { tail -20 $(D)/logs/write_lef.log; rm -f $@; exit 1; }
 	@grep '^write_lef: [^ ]' $(D)/logs/write_lef.log
+
+check-lef: $(LEF)
+	@FLOW_IN=$(LEF_DB) FLOW_LEF=$(LEF) $(PNR) scripts/check_lef.tcl > $(D)/logs/check_lef.log 2>&1; status=$$?; \
+	grep '^check_lef:' $(D)/logs/check_lef.log || tail -20 $(D)/logs/check_lef.log; exit $$status
+
+check-lef-case: $(LEF)
+	@PNR="$(PNR)" sh tests/cases/check_lef_broken.sh $(LEF_DB) $(LEF) > $(D)/logs/check_lef_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/check_lef_case.log; exit 1; }
+	@tail -1 $(D)/logs/check_lef_case.log
