@@ -259,3 +259,26 @@ $(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC)
 	@cp $(SDC_SHIFT) $(HANDOFF)/$(TOP)_shift.sdc
 	@touch $@
 	@ls $(HANDOFF)
+
+# scan description, netlist and boundary constraints for the chip's integration
+INTEGRATION := $(D)/integration
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: scan-description check-scan-description check-scan-description-case
+
+scan-description: $(INTEGRATION)/$(TOP)_scan.txt
+
+$(INTEGRATION)/$(TOP)_scan.txt: $(D)/finish.odb scripts/scan_description.tcl flow/settings.tcl $(SDC_SHIFT)
+	@mkdir -p $(@D) $(D)/logs
+	@FLOW_IN=$< FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_OUT=$@ $(PNR) scripts/scan_description.tcl > $(D)/logs/scan_description.log 2>&1 \
+	    || { tail -20 $(D)/logs/scan_description.log; rm -f $@; exit 1; }
+	@grep '^scan_description:' $(D)/logs/scan_description.log
+
+# scan description against the routed netlist, and the case that it must fail
+check-scan-description: $(D)/finish.v $(INTEGRATION)/$(TOP)_scan.txt
+	@tclsh scripts/check_scan_description.tcl $^ $(CELL_LIBERTY)
+
+check-scan-description-case: $(D)/finish.v $(INTEGRATION)/$(TOP)_scan.txt
+	@sh tests/cases/scan_description_swapped_outputs.sh $^ $(CELL_LIBERTY) $(INTEGRATION)/swapped_outputs \
+	    > $(D)/logs/scan_description_case.log 2>&1 || { tail -20 $(D)/logs/scan_description_case.log; exit 1; }
+	@tail -1 $(D)/logs/scan_description_case.log
