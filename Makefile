@@ -264,7 +264,9 @@ $(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC)
 INTEGRATION := $(D)/integration
 CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: scan-description check-scan-description check-scan-description-case
+.PHONY: integration scan-description handoff-netlist handoff-sdc check-scan-description check-scan-description-case handoff-sdc-case
+
+integration: scan-description handoff-netlist handoff-sdc check-scan-description
 
 scan-description: $(INTEGRATION)/$(TOP)_scan.txt
 
@@ -274,11 +276,36 @@ $(INTEGRATION)/$(TOP)_scan.txt: $(D)/finish.odb scripts/scan_description.tcl flo
 	    || { tail -20 $(D)/logs/scan_description.log; rm -f $@; exit 1; }
 	@grep '^scan_description:' $(D)/logs/scan_description.log
 
-# scan description against the routed netlist, and the case that it must fail
-check-scan-description: $(D)/finish.v $(INTEGRATION)/$(TOP)_scan.txt
+handoff-netlist: $(INTEGRATION)/$(TOP).v
+
+$(INTEGRATION)/$(TOP).v: $(D)/finish.odb scripts/handoff_netlist.tcl
+	@mkdir -p $(@D) $(D)/logs
+	@FLOW_IN=$< FLOW_OUT=$@ $(PNR) scripts/handoff_netlist.tcl > $(D)/logs/handoff_netlist.log 2>&1 \
+	    || { tail -20 $(D)/logs/handoff_netlist.log; rm -f $@; exit 1; }
+	@grep '^handoff_netlist:' $(D)/logs/handoff_netlist.log
+
+# Each boundary form is read back beside the block's own constraints and must resolve to the same ones.
+handoff-sdc: $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc
+
+$(INTEGRATION)/$(TOP)_func.sdc: $(SDC)
+$(INTEGRATION)/$(TOP)_shift.sdc: $(SDC_SHIFT)
+$(INTEGRATION)/$(TOP)_%.sdc: $(D)/finish.odb scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+	@mkdir -p $(@D) $(D)/logs
+	@tclsh scripts/handoff_sdc.tcl constraints/$*.sdc $@ || { rm -f $@; exit 1; }
+	@FLOW_IN=$< FLOW_SDC=constraints/$*.sdc HANDOFF_SDC=$@ $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$*.log 2>&1; \
+	    status=$$?; grep '^check_handoff_sdc:' $(D)/logs/check_handoff_sdc_$*.log || tail -20 $(D)/logs/check_handoff_sdc_$*.log; \
+	    if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# scan description against the hand-off netlist, and the case that it must fail
+check-scan-description: $(INTEGRATION)/$(TOP).v $(INTEGRATION)/$(TOP)_scan.txt
 	@tclsh scripts/check_scan_description.tcl $^ $(CELL_LIBERTY)
 
-check-scan-description-case: $(D)/finish.v $(INTEGRATION)/$(TOP)_scan.txt
+check-scan-description-case: $(INTEGRATION)/$(TOP).v $(INTEGRATION)/$(TOP)_scan.txt
 	@sh tests/cases/scan_description_swapped_outputs.sh $^ $(CELL_LIBERTY) $(INTEGRATION)/swapped_outputs \
 	    > $(D)/logs/scan_description_case.log 2>&1 || { tail -20 $(D)/logs/scan_description_case.log; exit 1; }
 	@tail -1 $(D)/logs/scan_description_case.log
+
+handoff-sdc-case: $(INTEGRATION)/$(TOP)_func.sdc
+	@PNR="$(PNR)" sh tests/cases/handoff_sdc_changed_budget.sh $(D)/finish.odb $(SDC) $< $(INTEGRATION)/changed_budget \
+	    > $(D)/logs/handoff_sdc_case.log 2>&1 || { tail -20 $(D)/logs/handoff_sdc_case.log; exit 1; }
+	@tail -1 $(D)/logs/handoff_sdc_case.log
