@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw
 only the requirements and the plan. Each finding below has its failing case, the fix
 that is now in the specification, and the test or run that covers it. Rows DR-14 to
-DR-17 come from a second review of the plan, and DR-18 from the first floorplan. Bench runs are named by their
-``+test=`` argument (see ``design.json``).
+DR-17 come from a second review of the plan, DR-18 from the first floorplan, and the
+rows from DR-19 on from reading the signed-off block as chip integration would. Bench
+runs are named by their ``+test=`` argument (see ``design.json``).
 
 Findings
 --------
@@ -160,8 +161,20 @@ Findings
        rule. So at each TopMetal1 strap the landings block three of the nine reserved
        Metal5 tracks that cross a row, not one.
      - medium
-     - No change in the block. The blocked positions are local to the strap width and
-       are listed for the chip's bus router in :doc:`integration`. A Metal4 jog in each
-       stack would move the landing off the reserved phase; it was not built.
-     - the manufacturability check (no signal wiring on reserved tracks); the
-       integration notes
+     - First left in place and listed for the chip's router (see DR-19). Now fixed in
+       the grid: the vias above Metal4 stand midway between two reserved Metal5
+       tracks, joined to the rail's lower vias by a Metal4 stub of at most 0.84 um in
+       the strap's own Metal4 column.
+     - ``make check-rules`` (block metal on or within spacing of a reserved track,
+       required 0; its failing case puts one supply pad on a reserved track) and
+       ``make check-lef`` (all 727 reserved Metal5 tracks open from edge to edge), on
+       the layout of run full3
+   * - DR-19
+     - Reopened at hand-off. With the landings left in place, a chip bus on one of the
+       blocked Metal5 tracks cannot cross the block, because it needs the track from
+       end to end. Stepping around a landing means leaving the reserved track, so a
+       third of the reserved Metal5 tracks were lost to integration.
+     - high
+     - The fix of DR-18. The TopMetal1 pitch stays, because the drop was 0.37% of a
+       3% budget and the stacks were not the cause of the channel-mouth congestion.
+     - as DR-18

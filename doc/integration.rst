@@ -56,19 +56,26 @@ Reserved tracks
 ---------------
 
 Every fourth Metal4 and Metal5 routing track over the block is reserved for the chip's
-top-level buses, and the block puts no signal wiring on them. They are the tracks
+top-level buses, and the block leaves them free. They are the tracks
 2, 6, 10 and so on of each layer's grid, counted from the block's origin: Metal4 has a
 0.48 um pitch (one reserved track every 1.92 um) and Metal5 a 0.42 um pitch (every
 1.68 um).
 
-The grid's via stacks from each Metal1 rail to the TopMetal1 straps land on Metal5 at
-every rail, under every TopMetal1 strap (2.2 um wide). A landing pad is 0.62 um tall,
-so it sits on its own track and is too close to a wire on either neighbour. Of the
-nine reserved Metal5 tracks that cross four rows, three are blocked this way over the
-width of each strap. The chip's bus router must treat the landings as supply metal
-and step around them there. The block's LEF abstract also covers the reserved tracks
-over the SRAM macros, whose own metal reaches Metal4 and whose Metal5 straps
-cross them.
+No metal of the block, supply included, lies on a reserved track or nearer to it than
+the layer's spacing, outside the SRAM footprints. A rail's via stack to the TopMetal1
+straps would land on Metal5 at the rail's own height, and its 0.62 um pad would close
+the reserved track next to it. So the vias above Metal4 stand at the nearest height
+midway between two reserved Metal5 tracks, and a Metal4 stub of at most 0.84 um under
+the strap joins them to the rest of the stack. The stub lies in the strap's own Metal4
+column, which is centred between two reserved Metal4 tracks.
+
+All 727 reserved Metal5 tracks are free from edge to edge of the block, over the SRAM
+macros too, where the block's Metal5 straps lie between reserved tracks. Over the
+macros Metal4 is the macro's own: of the 951 reserved Metal4 tracks, 755 cross an SRAM
+footprint and are closed there (386 mm of track in all), and 196 are free over the
+whole height of the block. ``make check-rules`` counts block metal on or within
+spacing of a reserved track outside the macros, and the LEF abstract opens every free
+stretch of a reserved track (``make check-lef`` compares the two).
 
 Power
 -----
