@@ -259,3 +259,21 @@ $(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC)
 	@cp $(SDC_SHIFT) $(HANDOFF)/$(TOP)_shift.sdc
 	@touch $@
 	@ls $(HANDOFF)
+
+# Timing views at three corners from the routed database, each written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output
+ROUTED_DB ?= $(D)/finish.odb
+VIEWS := $(D)/views
+VIEW_CORNERS := slow typ fast
+MODEL_CHECK := $(D)/model_check
+
+.PHONY: liberty
+
+liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(ROUTED_DB) scripts/handoff.tcl scripts/view_corners.tcl flow/settings.tcl $(SDC)
+	@mkdir -p $(VIEWS) $(D)/logs
+	@FLOW_IN=$(ROUTED_DB) FLOW_SDC=$(SDC) HANDOFF_DIR=$(VIEWS) HANDOFF_CORNER=$* \
+	    $(PNR) scripts/handoff.tcl > $(D)/logs/view_$*.log 2>&1 \
+	    || { tail -20 $(D)/logs/view_$*.log; rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef; exit 1; }
+	@grep '^handoff:' $(D)/logs/view_$*.log
