@@ -267,7 +267,7 @@ VIEWS := $(D)/views
 VIEW_CORNERS := slow typ fast
 MODEL_CHECK := $(D)/model_check
 
-.PHONY: liberty
+.PHONY: liberty check-model check-model-case
 
 liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
 
@@ -277,3 +277,23 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(ROUTED_DB) scripts/handoff.tcl s
 	    $(PNR) scripts/handoff.tcl > $(D)/logs/view_$*.log 2>&1 \
 	    || { tail -20 $(D)/logs/view_$*.log; rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef; exit 1; }
 	@grep '^handoff:' $(D)/logs/view_$*.log
+
+# each view in a small top against the block's own port timing at its corner, every corner run
+check-model: liberty
+	@mkdir -p $(MODEL_CHECK)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$(SDC) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	        FIGURES=$(MODEL_CHECK)/block_$$corner.txt $(PNR) scripts/block_port_timing.tcl > $(D)/logs/block_ports_$$corner.log 2>&1 \
+	        || { tail -20 $(D)/logs/block_ports_$$corner.log; echo "check_model: FAIL no block figures at the $$corner corner"; status=1; continue; }; \
+	    MODEL_LIB=$(VIEWS)/$(TOP)_$$corner.lib MODEL_CORNER=$$corner FLOW_SDC=$(SDC) BLOCK_FIGURES=$(MODEL_CHECK)/block_$$corner.txt \
+	        WORK=$(MODEL_CHECK) sta -no_splash -exit scripts/check_model.tcl > $(D)/logs/check_model_$$corner.log 2>&1 || status=1; \
+	    grep '^check_model:' $(D)/logs/check_model_$$corner.log || { tail -20 $(D)/logs/check_model_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# the fast view read as the slow one, which the model check must refuse
+check-model-case: liberty
+	@PNR="$(PNR)" sh tests/cases/check_model_swapped_corner.sh $(ROUTED_DB) $(VIEWS) > $(D)/logs/check_model_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/check_model_case.log; exit 1; }
+	@tail -1 $(D)/logs/check_model_case.log
