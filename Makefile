@@ -267,7 +267,7 @@ VIEWS := $(D)/views
 VIEW_CORNERS := slow typ fast
 MODEL_CHECK := $(D)/model_check
 
-.PHONY: liberty check-model check-model-case
+.PHONY: liberty check-model check-model-case worst-paths
 
 liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
 
@@ -297,3 +297,15 @@ check-model-case: liberty
 	@PNR="$(PNR)" sh tests/cases/check_model_swapped_corner.sh $(ROUTED_DB) $(VIEWS) > $(D)/logs/check_model_case.log 2>&1 \
 	    || { tail -20 $(D)/logs/check_model_case.log; exit 1; }
 	@tail -1 $(D)/logs/check_model_case.log
+
+# ten worst setup endpoints in func at the slow corner, ten worst hold endpoints in both modes at the fast one
+worst-paths: $(ROUTED_DB) scripts/worst_paths.tcl scripts/view_corners.tcl
+	@mkdir -p $(D)/logs
+	@rm -f $(D)/worst_paths.txt
+	@for run in func:$(SDC):slow:setup func:$(SDC):fast:hold shift:$(SDC_SHIFT):fast:hold; do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$$2 PATHS_MODE=$$1 PATHS_CORNER=$$3 PATHS_CHECK=$$4 PATHS_OUT=$(D)/worst_paths.txt \
+	        $(PNR) scripts/worst_paths.tcl > $(D)/logs/worst_paths_$$1_$$3.log 2>&1 \
+	        || { tail -20 $(D)/logs/worst_paths_$$1_$$3.log; exit 1; }; \
+	done
+	@cat $(D)/worst_paths.txt
