@@ -27,10 +27,7 @@ read_sdc $model_sdc
 file delete $model_sdc
 
 # parasitics, written and then timed from the file
-set spef [file join $out ${design_top}_$corner.spef]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+write_view_parasitics $corner [file join $out ${design_top}_$corner.spef]
 
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top [file join $out ${design_top}_$corner.lib]
 puts [format "handoff: %s corner, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]

@@ -13,3 +13,24 @@ proc view_libraries {corner} {
     }
     return $files
 }
+
+# The kit has one RC model. Sign-off times the slow corner with capacitance raised by 12% and the fast one
+# with it lowered by 12%, so the views' parasitics carry the same spread in the SPEF's capacitance unit.
+set view_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc write_view_parasitics {corner spef} {
+    global kit_dir view_capacitance_scale
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set scale [dict get $view_capacitance_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "write_view_parasitics: $spef has no capacitance unit of 1 PF"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef $spef
+}

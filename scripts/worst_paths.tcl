@@ -15,7 +15,9 @@ foreach library [view_libraries $corner] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+set spef [file join [file dirname $::env(PATHS_OUT)] worst_paths_$corner.spef]
+write_view_parasitics $corner $spef
+file delete $spef
 
 # Units by the instance names of the RTL, first match wins
 set units {
@@ -80,7 +82,7 @@ foreach end [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint
 set rows [lrange [lsort -real -index 1 [lmap {endpoint row} $found {list $endpoint {*}$row}]] 0 9]
 
 set out [open $::env(PATHS_OUT) a]
-puts $out [format "%s, %s mode, %s corner, nominal extraction: worst %.3f ns, ten worst endpoints" $check $mode $corner [worst_slack -$delay]]
+puts $out [format "%s, %s mode, %s corner: worst %.3f ns, ten worst endpoints" $check $mode $corner [worst_slack -$delay]]
 puts $out [format "  %7s  %-34s  %s" "slack" "kind" "startpoint -> endpoint"]
 foreach row $rows {
     lassign $row endpoint slack start start_clock end_clock
