@@ -38,7 +38,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture feed-points
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture feed-points handoff-update
 .DELETE_ON_ERROR:
 
 all: place
@@ -158,7 +158,8 @@ signoff-early: $(PLACED).odb
 signoff-ci: signoff-function signoff-early
 
 # The project's own checks of what sign-off does not measure, each run even when one before it fails
-OWN_CHECKS := unit reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case
+OWN_CHECKS := unit reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case \
+    check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case
 
 own-checks:
 	@passed=0; failed=0; \
@@ -169,7 +170,7 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: $(D)/finish.odb $(D)/final.gds
+signoff: $(D)/finish.odb $(D)/final.gds handoff
 	@status=0; signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -240,27 +241,6 @@ macro-clock: $(D)/finish.odb
 	@FLOW_IN=$< FLOW_SDC=$(SDC) $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \
 	    || { tail -20 $(D)/logs/macro_clock.log; exit 1; }
 	@sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log
-
-# views for chip integration: GDS, LEF abstract, Liberty and SPEF per corner, netlist and both SDCs
-HANDOFF := $(D)/handoff
-HANDOFF_CORNERS := slow fast
-
-handoff: $(HANDOFF)/views.done
-
-$(HANDOFF)/views.done: $(D)/finish.odb $(D)/final.gds scripts/handoff.tcl $(SDC) $(SDC_SHIFT)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "hand-off views at the $$corner corner"; \
-	    FLOW_IN=$(D)/finish.odb FLOW_SDC=$(SDC) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	        $(PNR) scripts/handoff.tcl > $(D)/logs/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(D)/logs/handoff_$$corner.log; exit 1; }; \
-	done
-	@cp $(D)/final.gds $(HANDOFF)/$(TOP).gds
-	@cp $(SDC) $(HANDOFF)/$(TOP)_func.sdc
-	@cp $(SDC_SHIFT) $(HANDOFF)/$(TOP)_shift.sdc
-	@touch $@
-	@ls $(HANDOFF)
 
 # LEF abstract for chip integration, its check against the routed database, and the case that the check must fail
 LEF_DB ?= $(D)/finish.odb
@@ -384,3 +364,28 @@ worst-paths: $(ROUTED_DB) scripts/worst_paths.tcl scripts/view_corners.tcl
 	        || { tail -20 $(D)/logs/worst_paths_$$1_$$3.log; exit 1; }; \
 	done
 	@cat $(D)/worst_paths.txt
+
+# Views for chip integration. The text views are also kept under handoff/, where sign-off compares them with
+# the ones rebuilt here; the GDS, netlist and SPEF are built only. HANDOFF_RUN names the layout run in MANIFEST.
+HANDOFF := $(D)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_TEXT := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_scan.txt
+HANDOFF_BUILT := $(TOP).gds $(TOP).v $(VIEW_CORNERS:%=$(TOP)_%.spef)
+HANDOFF_SOURCES := $(LEF) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) \
+    $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc $(INTEGRATION)/$(TOP)_scan.txt $(INTEGRATION)/$(TOP).v $(D)/final.gds
+
+handoff: $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_SOURCES) scripts/manifest.sh
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(filter-out scripts/%,$^) $(HANDOFF)/
+	@mv $(HANDOFF)/final.gds $(HANDOFF)/$(TOP).gds
+	@sh scripts/manifest.sh $(HANDOFF) "$(HANDOFF_RUN)" $(HANDOFF_TEXT) $(HANDOFF_BUILT) > $@.new && mv $@.new $@
+	@cat $@
+
+# the text views and MANIFEST of the last hand-off build, copied into handoff/ for a commit
+handoff-update: $(HANDOFF)/MANIFEST
+	@mkdir -p handoff
+	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) MANIFEST) handoff/
+	@echo "handoff/ holds the views of run $(HANDOFF_RUN)"

@@ -29,5 +29,16 @@ file delete $model_sdc
 # parasitics, written and then timed from the file
 write_view_parasitics $corner [file join $out ${design_top}_$corner.spef]
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top [file join $out ${design_top}_$corner.lib]
+set view [file join $out ${design_top}_$corner.lib]
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view
+
+# The writer's own stamp gives way to a line naming the script and the corner.
+set channel [open $view]
+set lines [split [read -nonewline $channel] "\n"]
+close $channel
+set lines [lsearch -all -inline -not -regexp $lines {^/\* generated-by: .*\*/$}]
+set channel [open $view w]
+puts $channel "/* Timing view of $design_top at the $corner corner, written by scripts/handoff.tcl from the routed database */"
+puts $channel [join $lines "\n"]
+close $channel
 puts [format "handoff: %s corner, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]

@@ -52,3 +52,20 @@ reason = "lockup latch where a scan chain passes from clk to cfg_clk; it is tran
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register field uses write-data bits 31:30"
+
+# hand-off views kept in the repository, each equal to the one that make handoff rebuilds
+[[rebuilt]]
+committed = "handoff/rawang_rpc.lef"
+built = "build/rawang_rpc/handoff/rawang_rpc.lef"
+
+[[rebuilt]]
+committed = "handoff/rawang_rpc_*.lib"
+built = "build/rawang_rpc/handoff/rawang_rpc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rawang_rpc_*.sdc"
+built = "build/rawang_rpc/handoff/rawang_rpc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rawang_rpc_scan.txt"
+built = "build/rawang_rpc/handoff/rawang_rpc_scan.txt"
