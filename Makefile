@@ -389,3 +389,41 @@ handoff-update: $(HANDOFF)/MANIFEST
 	@mkdir -p handoff
 	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) MANIFEST) handoff/
 	@echo "handoff/ holds the views of run $(HANDOFF_RUN)"
+
+# Bad inputs that sign-off plants in a copy of the project at release, one for each own check with a failing case.
+# Each changes a built file in place; the check that must then fail names the same file with -o.
+.PHONY: plant-supply-landing plant-broken-lef plant-swapped-view plant-swapped-scan-outputs plant-cut-scan-link plant-changed-budget check-handoff-sdc
+
+plant-supply-landing:
+	@FLOW_IN=$(D)/finish.odb FLOW_OUT=$(D)/finish.odb $(PNR) tests/cases/reserved_track_supply.tcl > $(D)/logs/plant.log 2>&1 \
+	    || { tail -20 $(D)/logs/plant.log; exit 1; }
+
+plant-broken-lef:
+	@FLOW_IN=$(LEF_DB) FLOW_LEF=$(LEF) FLOW_OUT=$(LEF).broken $(PNR) tests/cases/check_lef_broken.tcl > $(D)/logs/plant.log 2>&1 \
+	    || { tail -20 $(D)/logs/plant.log; exit 1; }
+	@mv $(LEF).broken $(LEF)
+
+plant-swapped-view:
+	@cp $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_slow.lib
+
+plant-swapped-scan-outputs:
+	@sed -i -e 's/(scan_out\[0\])/(scan_out_swap)/' -e 's/(scan_out\[1\])/(scan_out[0])/' -e 's/(scan_out_swap)/(scan_out[1])/' \
+	    $(INTEGRATION)/$(TOP).v
+
+plant-cut-scan-link:
+	@awk '/\.SCD\(/ && ++count == 100 { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } { print }' $(D)/finish.v > $(D)/finish.v.cut
+	@mv $(D)/finish.v.cut $(D)/finish.v
+
+plant-changed-budget:
+	@sed -i 's/-max 3\.3 /-max 3.4 /' $(INTEGRATION)/$(TOP)_func.sdc
+
+# the boundary SDCs as they stand, against the block's own constraints
+check-handoff-sdc:
+	@status=0; \
+	for mode in func shift; do \
+	    FLOW_IN=$(D)/finish.odb FLOW_SDC=constraints/$$mode.sdc HANDOFF_SDC=$(INTEGRATION)/$(TOP)_$$mode.sdc \
+	        $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$$mode.log 2>&1 || status=1; \
+	    grep '^check_handoff_sdc:' $(D)/logs/check_handoff_sdc_$$mode.log || { tail -20 $(D)/logs/check_handoff_sdc_$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+

@@ -185,6 +185,9 @@ foreach layer_name $keepout_layers {
 # supply wiring: rails on Metal1, straps on the grid layers, and nothing but TopMetal1 over the keep-out
 set supply_inside {}
 set supply_layers {}
+set jog_stubs 0
+set long_jogs {}
+set jog_limit [expr {round(($reserved_period * $track_pitch_y / 2 + 0.3) * $dbu)}]
 set strap_on_reserved 0
 set reserved_step_y [expr {round($track_pitch_y * $dbu)}]
 foreach net [$block getNets] {
@@ -200,7 +203,13 @@ foreach net [$block getNets] {
                 set layer [[$sbox getTechLayer] getName]
                 set layers [list $layer]
                 set shape [$sbox getWireShapeType]
-                if {$shape ne "DRCFILL"} { dict incr supply_layers $layer/$shape }
+                if {$layer eq $rail_jog_layer && $shape eq "STRIPE"} {
+                    # a rail stack's jog under its strap, which may not run further than half a reserved period
+                    if {[$sbox getDY] > $jog_limit} { lappend long_jogs "[$net getName] ([$sbox xMin], [$sbox yMin])" }
+                    incr jog_stubs
+                } elseif {$shape ne "DRCFILL"} {
+                    dict incr supply_layers $layer/$shape
+                }
                 if {$layer eq "Metal5" && $shape eq "STRIPE"} {
                     set period [expr {$reserved_period * $reserved_step_y}]
                     set first [expr {$reserved_phase * $reserved_step_y}]
@@ -218,6 +227,7 @@ foreach net [$block getNets] {
     }
 }
 expect {[llength $supply_inside] == 0} "keep-out holds no supply wiring below TopMetal1 ([lrange $supply_inside 0 3])"
+expect {[llength $long_jogs] == 0} "$jog_stubs rail jogs on $rail_jog_layer, none over [expr {double($jog_limit) / $dbu}] um ([lrange $long_jogs 0 3])"
 set allowed_supply [list $rail_layer/FOLLOWPIN {*}[lmap layer $grid_layers {set layer $layer/STRIPE}]]
 set stray_supply [lmap key [dict keys $supply_layers] {
     if {$key in $allowed_supply} continue

@@ -69,3 +69,69 @@ built = "build/rawang_rpc/handoff/rawang_rpc_*.sdc"
 [[rebuilt]]
 committed = "handoff/rawang_rpc_scan.txt"
 built = "build/rawang_rpc/handoff/rawang_rpc_scan.txt"
+
+# the project's own checks, each seen to fail on a bad input planted in a copy of the project
+[[fault]]
+name = "narrow_keepout"
+patch = "tests/faults/narrow_keepout.patch"
+command = "make -o build/rawang_rpc/place.odb check"
+says = "FAIL setting keepout_width_fraction"
+needs = ["build/rawang_rpc/place.odb", "build/rawang_rpc/place.def", "build/rawang_rpc/synth/rawang_rpc.v"]
+release = true
+
+[[fault]]
+name = "lost_reset"
+patch = "tests/faults/lost_reset.patch"
+command = "make reset-xcheck"
+says = "reset_xcheck: FAIL"
+release = true
+
+[[fault]]
+name = "supply_pad_on_reserved_track"
+build = "make -o build/rawang_rpc/finish.odb plant-supply-landing"
+command = "make -o build/rawang_rpc/finish.odb check-rules"
+says = "FAIL block metal on or within spacing of reserved tracks"
+needs = ["build/rawang_rpc/finish.odb"]
+release = true
+
+[[fault]]
+name = "broken_lef"
+build = "make -o build/rawang_rpc/finish.odb plant-broken-lef"
+command = "make -o build/rawang_rpc/finish.odb check-lef"
+says = "FAIL signal pins without an antenna figure"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/lef/rawang_rpc.lef"]
+release = true
+
+[[fault]]
+name = "fast_view_as_slow"
+build = "make -o build/rawang_rpc/finish.odb plant-swapped-view"
+command = "make -o build/rawang_rpc/finish.odb check-model"
+says = "check_model: FAIL"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/views/rawang_rpc_slow.lib", "build/rawang_rpc/views/rawang_rpc_typ.lib",
+    "build/rawang_rpc/views/rawang_rpc_fast.lib", "build/rawang_rpc/views/rawang_rpc_slow.spef",
+    "build/rawang_rpc/views/rawang_rpc_typ.spef", "build/rawang_rpc/views/rawang_rpc_fast.spef"]
+release = true
+
+[[fault]]
+name = "swapped_scan_outputs"
+build = "make -o build/rawang_rpc/finish.odb plant-swapped-scan-outputs"
+command = "make -o build/rawang_rpc/finish.odb check-scan-description"
+says = "differences between"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/integration/rawang_rpc.v", "build/rawang_rpc/integration/rawang_rpc_scan.txt"]
+release = true
+
+[[fault]]
+name = "cut_scan_link"
+build = "make -o build/rawang_rpc/finish.odb plant-cut-scan-link"
+command = "make -o build/rawang_rpc/finish.odb scan-sim-final"
+says = "never returned the marker"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/finish.v"]
+release = true
+
+[[fault]]
+name = "changed_port_budget"
+build = "make -o build/rawang_rpc/finish.odb plant-changed-budget"
+command = "make -o build/rawang_rpc/finish.odb check-handoff-sdc"
+says = "only in the boundary form"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/integration/rawang_rpc_func.sdc", "build/rawang_rpc/integration/rawang_rpc_shift.sdc"]
+release = true
