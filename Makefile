@@ -33,7 +33,7 @@ STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
-CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early
+CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
