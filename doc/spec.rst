@@ -282,6 +282,13 @@ lookup never meet on a macro. A tile beat carries the two posts of one row at co
 2j and 2j + 1, which lie in the two banks of that row's parity at the same word and
 half, so each beat is two half-word writes with the bit mask.
 
+A tile macro is enabled in two kinds of cycle only. In the lookup cycle of a job the
+four macros of the point's slot are read, so a point reads its slot exactly four times.
+Two cycles after a post beat is taken, the two macros of that row's parity in the load
+slot are written. Header beats and dropped beats write nothing. In every other cycle,
+and during a core reset, all eight tile macros are disabled, because an enabled macro
+draws its access current whether or not its data is used.
+
 Coefficients
 ^^^^^^^^^^^^
 
