@@ -1,5 +1,7 @@
 #!/bin/sh
-# Unit tests: reference model arithmetic, lookup latency, divider cycle count. Builds under build/unit.
+# Unit tests: reference model arithmetic, lookup latency, divider cycle count, the testbench's runs with probes
+# inside the RTL, and proofs of the evaluator's division hand-off. Builds under build/unit. With the argument
+# 'cases' the probes and proofs are also run on the faulty copies of tests/cases, where they must fail.
 set -e
 cd "$(dirname "$0")/../.."
 out=build/unit
@@ -28,4 +30,40 @@ for test in model lookup divider; do
     status=1
   fi
 done
+
+# every run of the testbench with the probes of bench_probes.sv
+if sh tests/unit/probe_bench.sh rtl $out/probes > $out/probes.log 2>&1; then
+  cat $out/probes.log
+  echo "probes passed"
+else
+  cat $out/probes.log
+  echo "probes failed"
+  status=1
+fi
+
+# proofs of the division hand-off, from reset under any inputs
+proofs=$(realpath -m $out/proofs)
+if (cd tests/unit && sby -f -d "$proofs" evaluator_proofs.sby) > $out/proofs.log 2>&1 \
+    && grep -q "DONE (PASS" $out/proofs.log; then
+  echo "proofs passed"
+else
+  grep "failed assertion\|ERROR\|DONE" $out/proofs.log | head -5
+  echo "proofs failed"
+  status=1
+fi
+
+# the faulty copies
+if [ "${1:-}" = cases ]; then
+  for case in bench_probes_faults evaluator_proofs_faults; do
+    if sh tests/cases/$case.sh $out/cases/$case > $out/$case.log 2>&1; then
+      cat $out/$case.log
+      echo "$case passed"
+    else
+      cat $out/$case.log
+      echo "$case failed"
+      status=1
+    fi
+  done
+fi
+
 exit $status
