@@ -159,7 +159,8 @@ signoff-ci: signoff-function signoff-early
 
 # The project's own checks of what sign-off does not measure, each run even when one before it fails
 OWN_CHECKS := unit reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case \
-    check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case
+    check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case \
+    check-case reset-xcheck-case scan-sim-case unit-cases
 
 own-checks:
 	@passed=0; failed=0; \
@@ -427,3 +428,25 @@ check-handoff-sdc:
 	done; \
 	exit $$status
 
+
+# failing cases of the placed-design, four-state, scan and unit checks
+.PHONY: check-case reset-xcheck-case scan-sim-case unit-cases
+
+check-case: $(PLACED).odb
+	@sh tests/cases/check_floorplan_moved_macro.sh $(PLACED).def > $(D)/logs/check_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/check_case.log; exit 1; }
+	@tail -1 $(D)/logs/check_case.log
+
+reset-xcheck-case:
+	@mkdir -p $(D)/logs
+	@SIM="$(SIM_CELLS)" sh tests/cases/reset_xcheck_lost_reset.sh $(D)/reset_xcheck_case > $(D)/logs/reset_xcheck_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/reset_xcheck_case.log; exit 1; }
+	@tail -1 $(D)/logs/reset_xcheck_case.log
+
+scan-sim-case: $(D)/finish.odb
+	@SIM="$(SIM_CELLS)" sh tests/cases/scan_shift_cut_link.sh $(D)/finish.v $(D)/scan_sim_case > $(D)/logs/scan_sim_case.log 2>&1 \
+	    || { tail -20 $(D)/logs/scan_sim_case.log; exit 1; }
+	@tail -1 $(D)/logs/scan_sim_case.log
+
+unit-cases:
+	@sh tests/unit/run.sh cases

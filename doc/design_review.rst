@@ -178,3 +178,13 @@ Findings
      - The fix of DR-18. The TopMetal1 pitch stays, because the drop was 0.37% of a
        3% budget and the stacks were not the cause of the channel-mouth congestion.
      - as DR-18
+   * - DR-20
+     - Found by the mutants check. A tile macro's read enable stuck on gives a read in
+       every cycle, and no port shows it, so the bench passed.
+     - low
+     - The specification states when a tile macro is enabled (a lookup read or a
+       post write). Probes inside the RTL check every tile macro in every cycle of all
+       ten bench runs; sign-off's bench may not reach inside the design, so the probes
+       run with the unit tests.
+     - ``make unit`` (probes), failing case ``tests/cases/bench_probes_faults.sh``
+       (read enable stuck on)

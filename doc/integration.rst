@@ -21,9 +21,18 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are active low, may be asserted at any time, and are
 released through synchronizers inside the block, so the chip may drive them from any
-source. Each can be asserted alone (see the interface page, "Resets"). After a core
-reset software must write the set constants and the coefficient set again, then set
-CTRL.RUN.
+source. Each can be asserted alone (see the interface page, "Resets").
+
+After a core reset the SRAM contents are kept, but every core register is back at its
+reset value and set 0 is the active set. Software writes CTRL with SET = 1 and RUN = 0,
+writes the constants and mantissas of set 0, then writes CTRL with SET = 0 and RUN = 1.
+Any tile stream that the reset cut must be sent again whole, and points wait for a
+current tile. An AXI4-Lite access that met the reset may have ended with SLVERR, and
+software repeats it once the core has left reset.
+
+After an AXI4-Lite reset alone the core keeps running. An access that was in flight
+ended without a response and was performed whole or not at all, so software reads the
+register back or writes it again. No other step is needed.
 
 Port timing
 -----------
@@ -44,13 +53,25 @@ assumed to be driven by ``sg13g2_buf_4`` and outputs to see 20 fF.
 Pins and keep-out
 -----------------
 
-Points and tile loads enter on the west edge, results leave on the east edge, and
-clocks, resets, AXI4-Lite and scan sit in a group on the south edge east of the
-coefficient macros. Pins are on Metal2 and Metal3.
+The block is 1826.40 x 1220.94 um and is placed unmirrored (R0), because a mirror
+would move the reserved tracks off the chip's grid.
 
-The north-east corner, 15% of the block's width by 20% of its height, holds no rows,
-cells, pins or wiring on Metal1 to Metal5. It is left for the chip's process and
-temperature monitor. Only the block's TopMetal1 straps cross it.
+=========  ==============================================================  =======
+edge       ports                                                           layer
+=========  ==============================================================  =======
+west       ``pt_*``, ``tl_*``                                              Metal3
+east       ``rs_*``                                                        Metal3
+south      ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``cfg_*``,      Metal2
+           ``scan_*``, east of the coefficient macros
+=========  ==============================================================  =======
+
+The north-east corner, 15% of the block's width by 20% of its height (from
+x 1552.44 um and y 976.75 um to the corner), holds no rows, cells, pins or wiring on
+Metal1 to Metal5. It is left for the chip's process and temperature monitor, which is
+placed there as a macro of its own at the chip level. The LEF abstract leaves the
+corner open on Metal1 to Metal5, so the monitor and its wiring can use every layer up
+to Metal5 there. Only the block's TopMetal1 straps cross it, so the monitor's own
+TopMetal1 must keep clear of them.
 
 Reserved tracks
 ---------------
@@ -88,9 +109,83 @@ edge. The block's static drop limit is 3% of the supply on each rail at the typi
 corner, which is the block's share of the chip's budget; the drop analysis of the
 sign-off feeds the grid at exactly those crossings (``signoff/feed_points.toml``).
 
+Scan
+----
+
+The block has 5,444 scan flops in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
+of 680 or 681 flops. Chain 5 starts on ``clk`` and passes to ``cfg_clk`` through one
+lockup latch, which is transparent while ``clk`` is low. The other chains stay on
+``clk``. Every flip-flop is on a chain, and the SRAM macros are not scanned. In shift
+the tester holds ``scan_mode`` and ``scan_en`` at 1 and drives both clocks at 25 MHz,
+with each rising edge of ``cfg_clk`` 0 to 0.6 ns after that of ``clk``. ``rst_n`` and
+``cfg_rst_n`` must stay high through shift and capture, because ``scan_mode`` bypasses
+the reset synchronizers, so a low level clears the flops at once. The scan
+description (``rawang_rpc_scan.txt``) lists each chain's ends, its crossing and the
+shift protocol, and ``make check-scan-description`` traces it in the netlist.
+
+Power
+-----
+
+At the sustained workload of the testbench the block draws @POWER@ mW at the typical
+corner (run @RUN@), with the SRAMs' figures from their Liberty views. The static drop
+is @DROP@ of the supply, against the block's share of 3% per rail.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, the Liberty timing views of each
-corner, the scan-inserted netlist, the SPEF of each corner and the SDC of both modes
-into ``build/handoff``.
+``make handoff`` builds every view into ``build/rawang_rpc/handoff`` with a
+``MANIFEST`` of their sha256 sums, the commit that built them and the layout run.
+The text views are also kept under ``handoff/``, and sign-off checks that each equals
+the one rebuilt from the checkout. The GDS, netlist and SPEF are built only, since the
+repository keeps no layout data.
+
+=========================  ==============================================  ==========================================
+view                       use at the chip                                 check
+=========================  ==============================================  ==========================================
+``rawang_rpc.gds``         the layout, SRAMs and cells merged              sign-off's DRC and LVS of the block
+``rawang_rpc.lef``         placement and routing (see below)               ``make check-lef`` against the layout
+``rawang_rpc_slow.lib``    setup, slew and capacitance (1.08 V, 125 C)     ``make check-model``, within 20 ps
+``rawang_rpc_fast.lib``    hold (1.32 V, -40 C cells, -55 C SRAMs)         ``make check-model``, within 20 ps
+``rawang_rpc_typ.lib``     power and static drop (1.2 V, 25 C)             ``make check-model``, within 20 ps
+``rawang_rpc.v``           scan-inserted netlist, no fill cells            sign-off's equivalence and gate runs
+``rawang_rpc_*.spef``      parasitics of each corner                       read back by the view of its corner
+``rawang_rpc_func.sdc``    functional constraints, ports and clocks only   ``make check-handoff-sdc``
+``rawang_rpc_shift.sdc``   shift constraints, ports and clocks only        ``make check-handoff-sdc``
+``rawang_rpc_scan.txt``    chains, crossings and shift protocol            ``make check-scan-description``
+=========================  ==============================================  ==========================================
+
+The LEF abstract is a CLASS BLOCK macro of the die's size. Signal pins sit on their
+Metal2 and Metal3 shapes, and VDD and VSS are pins along each TopMetal1 strap, where
+the chip's TopMetal2 feeds them. Every signal pin carries its gate or diffusion area
+and the block's metal and cut area on each layer, so the chip's router can check the
+antenna rule on nets into the block. The metal figures count every branch of the
+net, so they err high. Metal1 to Metal5 and TopMetal1 are obstructed over the whole
+block at the layer's least spacing, except over the keep-out (Metal1 to Metal5), a
+spacing around each pin, and every free stretch of a reserved track, which opens as a
+0.62 um lane (one least-width wire with its spacing on each side). The block's other
+free tracks stay obstructed, because they are its room for ECOs.
+
+The Liberty views are written from the routed database with its extracted
+parasitics, one corner a session, from the functional constraints without driving
+cells. The slow and fast SPEF carry capacitance 12% above and below the kit's single
+RC model, as sign-off reads those corners. The views' setup and hold tables include
+the block's 5% derates and their delay tables none, so the chip derates the block's
+delays as it does any cell's, but never its timing checks. ``make check-model`` times
+each view in a small top with the block's constraints and compares every port's
+setup, hold and output figures with the block's own timing at the same corner. The
+largest differences were @MODELDIFF@.
+
+Known limits
+------------
+
+- The views hold no timing of ``rst_n``, ``cfg_rst_n``, ``scan_in`` and ``scan_out``
+  against their path-delay bounds, and no shift-mode view is written. The chip keeps its
+  own bounds on those pins and times shift from the netlist and SPEF.
+- The views' clock-insertion tables are empty, so the block's clock latency comes into
+  the chip's timing through the views' arcs only, not as a latency figure.
+- Capture after a scan shift is not timed, because both modes hold ``scan_en`` and
+  ``scan_mode`` constant. The shift constraints guarantee ``scan_out`` from 24 ns into
+  the 40 ns cycle.
+- The netlist has no supply pins.
+- No chip-level router has been run against the LEF abstract.
+- @LIMITS@
