@@ -260,7 +260,10 @@ foreach place $macro_places {
 }
 
 # Soft blockages at both ends of each pair channel keep logic out of the channel mouths,
-# where the routes into the channel crowd.
+# where the routes into the channel crowd. A third one fills the middle of the channel and
+# leaves a band of pin_band_rows along each pin edge for the capture registers, the tile select
+# and the write fan-out. Other logic placed in a channel has to reach the rest of its module
+# through the mouths, which it overflowed.
 dict for {bank slots} $tile_macros {
     set upper [[dict get $slots $upper_slot] getBBox]
     set lower [[dict get $slots $lower_slot] getBBox]
@@ -268,9 +271,34 @@ dict for {bank slots} $tile_macros {
     set x1 [to_um [$upper xMax]]
     set y0 [to_um [$lower yMax]]
     set y1 [to_um [$upper yMin]]
+    set band [expr {$pin_band_rows * $row_height}]
     create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $mouth_depth}] $y1]
     create_blockage -soft -region [list [expr {$x1 - $mouth_depth}] $y0 $x1 $y1]
+    create_blockage -soft -region [list [expr {$x0 + $mouth_depth}] [expr {$y0 + $band}] \
+        [expr {$x1 - $mouth_depth}] [expr {$y1 - $band}]]
 }
+
+# Routes between the lane channel and the middle band turn around the ends of the upper
+# coefficient macro. The neck between pair 3 and the stack, the strip of the same width beside
+# the stack's east end and a square of that width above each top corner are kept free of logic,
+# and the lane channel gets mouths like the pair channels.
+set pair_macro [[dict get $tile_macros $corner_pair $upper_slot] getBBox]
+set stack_top [[dict get $coef_macros 1] getBBox]
+set stack_bottom [[dict get $coef_macros 0] getBBox]
+set stack_x0 [to_um [$stack_top xMin]]
+set stack_x1 [to_um [$stack_top xMax]]
+set stack_y1 [to_um [$stack_top yMax]]
+set neck [expr {$stack_x0 - [to_um [$pair_macro xMax]]}]
+create_blockage -soft -region [list [to_um [$pair_macro xMax]] [to_um [$pair_macro yMin]] $stack_x0 $stack_y1]
+create_blockage -soft -region [list $stack_x1 [to_um [$stack_top yMin]] [expr {$stack_x1 + $neck}] $stack_y1]
+foreach corner_x [list $stack_x0 $stack_x1] {
+    create_blockage -soft -region [list [expr {$corner_x - $neck}] $stack_y1 [expr {$corner_x + $neck}] [expr {$stack_y1 + $neck}]]
+}
+set lane_y0 [to_um [$stack_bottom yMax]]
+set lane_y1 [to_um [$stack_top yMin]]
+create_blockage -soft -region [list $stack_x0 $lane_y0 [expr {$stack_x0 + $mouth_depth}] $lane_y1]
+create_blockage -soft -region [list [expr {$stack_x1 - $mouth_depth}] $lane_y0 $stack_x1 $lane_y1]
+puts [format "floorplan: neck of %.2f um beside both ends of the coefficient stack" $neck]
 
 # pins: each group in the longest stretch of its edge that no macro or keep-out faces
 proc port_names {patterns} {
@@ -337,7 +365,7 @@ proc free_stretches {edge} {
     return $stretches
 }
 
-proc place_pin_group {names edge anchor} {
+proc place_pin_group {names edge} {
     global pin_layer_horizontal pin_layer_vertical pin_min_pitch pin_max_pitch track_pitch_x track_pitch_y die_width
     set best {0 0}
     foreach stretch [free_stretches $edge] {
@@ -359,11 +387,7 @@ proc place_pin_group {names edge anchor} {
     if {$pitch < $least} {
         error [format "floorplan: %d pins do not fit on the %s edge (%.1f um free)" $count $edge [expr {$high - $low}]]
     }
-    if {$anchor eq "start"} {
-        set start [expr {ceil(($low + $pitch / 2.0) / $track) * $track}]
-    } else {
-        set start [expr {round((($low + $high) / 2.0 - ($count - 1) * $pitch / 2.0) / $track) * $track}]
-    }
+    set start [expr {round((($low + $high) / 2.0 - ($count - 1) * $pitch / 2.0) / $track) * $track}]
     set index 0
     foreach name $names {
         set along [expr {$start + $index * $pitch}]
@@ -379,12 +403,12 @@ proc place_pin_group {names edge anchor} {
         $count $edge $start $pitch $layer]
 }
 
-# The south-east group starts at the coefficient stack, so that clk enters beside the stack's
-# east side, where the clock trunk runs north.
+# The south-east group is centred on the stretch east of the coefficient stack. Started at the
+# stack, it drew the configuration registers and the clock root onto the stack's east end,
+# where the lane channel's routes turn north.
 dict for {group patterns} $pin_groups {
     set edge [dict get {west west east east south_east south} $group]
-    set anchor [expr {$group eq "south_east" ? "start" : "middle"}]
-    place_pin_group [port_names $patterns] $edge $anchor
+    place_pin_group [port_names $patterns] $edge
 }
 set unplaced {}
 foreach bterm [$block getBTerms] {

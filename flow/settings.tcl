@@ -40,6 +40,8 @@ set slot_min 40.0
 set coef_clearance 40.0
 set macro_halo 10.0
 set mouth_depth 20.0
+# Seven rows along each pin edge hold a pair's tile logic (about 9,000 um2) at 45%.
+set pin_band_rows 7
 
 # floorplan: pins
 set pin_groups {
