@@ -38,7 +38,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture feed-points
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture congestion-picture feed-points
 .DELETE_ON_ERROR:
 
 all: place
@@ -222,6 +222,19 @@ $(D)/finish.png: $(D)/finish.odb flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(D)/logs/picture.log 2>&1 || { tail -20 $(D)/logs/picture.log; exit 1; }
 
 PICTURE_WIDTH ?= 800
+
+# congestion map of the global route: wiring demand per gcell and the overflowed gcells
+congestion-picture: $(D)/congestion.png
+
+CONGESTION_PICTURE_WIDTH ?= 600
+
+$(D)/congestion.png: $(D)/route.odb flow/congestion_picture.py
+	@klayout -b -r flow/congestion_picture.py -rd design=$(D)/cts.def -rd lefs="$(GDS_LEFS)" \
+	    -rd guides=$(D)/reports/route/guides.txt -rd congestion=$(D)/reports/route/congestion.rpt \
+	    -rd output=$@ -rd width=$(CONGESTION_PICTURE_WIDTH) \
+	    -rd label="$(TOP) global route, commit $$(git describe --always --dirty)" > $(D)/logs/congestion_picture.log 2>&1 \
+	    || { tail -20 $(D)/logs/congestion_picture.log; rm -f $@; exit 1; }
+	@grep '^congestion_picture:' $(D)/logs/congestion_picture.log
 
 # manufacturability rules on the routed design, and the case that it must fail
 check-rules: $(D)/finish.odb

@@ -15,7 +15,9 @@ lassign $signal_layers bottom_layer top_layer
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+write_guides $reports/guides.txt
 estimate_parasitics -global_routing
 report_stage_timing route "global route"
 
