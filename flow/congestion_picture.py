@@ -58,7 +58,7 @@ for line in open(arguments["design"]):
         if section == "COMPONENTS":
             match = re.search(r"-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
             if match:
-                name, master, x, y, orient = match.groups()
+                master, x, y, orient = match.groups()[1:]
                 components.append((master, int(x), int(y), orient))
         elif "PLACEMENT" in text:
             match = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -71,7 +71,6 @@ if die is None:
 # demand per gcell from the route guides
 gcell = None
 demand = {}
-name = None
 with open(arguments["guides"]) as guides:
     for line in guides:
         words = line.split()
