@@ -57,3 +57,11 @@ otherwise. Area is standard-cell area without fill.
      - 65 tracks on 53 edges (global route)
      - 0
      - 762,505
+   * - :doc:`congestion`
+     - two lanes, 45,100 cells after synthesis
+     - routed and extracted in the flow (``make finish``), no sign-off
+     - +1.098 (flow, extracted)
+     - +0.086 (flow)
+     - 0 (global route)
+     - 0 router markers
+     - 764,467
