@@ -59,9 +59,9 @@ otherwise. Area is standard-cell area without fill.
      - 762,505
    * - :doc:`congestion`
      - two lanes, 45,100 cells after synthesis
-     - routed and extracted in the flow (``make finish``), no sign-off
-     - +1.098 (flow, extracted)
-     - +0.086 (flow)
+     - routed; sign-off slack passed, electrical failed (fanout of 12 on the ``cfg_clk`` root)
+     - +0.965 (sign-off)
+     - +0.058 (sign-off)
      - 0 (global route)
      - 0 router markers
      - 764,467

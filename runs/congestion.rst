@@ -143,14 +143,30 @@ standard-cell area after routing            762,489 um2          764,467 um2
 utilization at the floorplan                51.8%                51.8%
 ==========================================  ===================  ===================
 
-``make check`` passed 72 of 72 checks, ``make check-rules`` passed its 4 checks and
-``make macro-clock`` reads a 0.567 ns SRAM clock lead on average (0.554 to 0.584 ns).
+``make check`` passed 72 of 72 checks, ``make check-rules`` passed its 4 checks,
+``make macro-clock`` reads a 0.567 ns SRAM clock lead on average (0.554 to 0.584 ns) and
+``make signoff-early`` passed. Sign-off's slack and electrical checks
+(``signoff run signoff/rawang_rpc.toml --only slack,electrical``) gave::
+
+    FAIL  electrical   13 of 19 items passed, 64 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst cfg_clk_balance_99400/X 12 (at most 8)
+    PASS  slack        42 of 42 items passed, 64 s
+    figures: period_ns=8.333 setup_slack_ns=0.96537 hold_slack_ns=0.058374
+
+The fanout fault repeats in both modes at the three corners. With this placement the
+tree builder made the ``cfg_clk`` tree one level deep, with 12 leaf buffers on the last
+of the balance buffers at its root, where the start had two branch buffers. The sink
+clustering of 8 bounds the leaves, not the root. The other two placement seeds and the
+start keep every clock net at 8 loads or fewer, and with the pin group back at the stack
+the fault goes away but 32 tracks overflow and setup at global route falls to +0.710 ns.
+The fault is left open here. Bounding the fanout of the tree's upper levels belongs to
+the clock-tree script.
 
 Not checked
 -----------
 
-Sign-off was not run on the result, so its slack, electrical, DRC, LVS and drop figures
-are open. Placement seeds 2 and 3 still leave 3 tracks each at the west mouths of pairs 1
+Of sign-off only the slack and electrical checks ran, so DRC, LVS, drop and the rest are
+open. Placement seeds 2 and 3 still leave 3 tracks each at the west mouths of pairs 1
 and 2; the flow uses seed 1. The result was built with the power grid of commit
 ``9c32f3c``, before the Metal2 jog of the rail stacks. The floorplan section of the
 specification does not yet describe the soft blockages or the centred south pin group.
