@@ -57,3 +57,11 @@ otherwise. Area is standard-cell area without fill.
      - 65 tracks on 53 edges (global route)
      - 0
      - 762,505
+   * - :doc:`congestion`
+     - two lanes, 45,100 cells after synthesis
+     - routed; sign-off slack passed, electrical failed (fanout of 12 on the ``cfg_clk`` root)
+     - +0.965 (sign-off)
+     - +0.058 (sign-off)
+     - 0 (global route)
+     - 0 router markers
+     - 764,467
