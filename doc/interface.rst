@@ -7,35 +7,35 @@ enough to verify the block from. Formulas for the results are in :doc:`spec`.
 Ports
 -----
 
-=============  ====  =====  =========  ===================================================
-port           dir   bits   clock      function
-=============  ====  =====  =========  ===================================================
-clk            in    1                 core clock, 120 MHz
-cfg_clk        in    1                 AXI4-Lite clock, clk divided by two outside
-rst_n          in    1      async      core reset, active low
-cfg_rst_n      in    1      async      AXI4-Lite reset, active low
-pt_tvalid      in    1      clk        point stream
-pt_tready      out   1      clk
-pt_tdata       in    64     clk        {tag[15:0], sample[23:0], line[23:0]}
-pt_tlast       in    1      clk        last point of the current tile
-tl_tvalid      in    1      clk        tile stream
-tl_tready      out   1      clk
-tl_tdata       in    32     clk        header word or two posts
-tl_tlast       in    1      clk        last beat of a tile
-rs_tvalid      out   1      clk        result stream
-rs_tready      in    1      clk
-rs_tdata       out   64     clk        {tag[15:0], y[23:0], x[23:0]}
-rs_tuser       out   4      clk        status: {void_post, clamped, range_sat, norm_sat}
-cfg_aw*        in    12+1   cfg_clk    cfg_awaddr, cfg_awvalid; cfg_awready out
-cfg_w*         in    32+4+1 cfg_clk    cfg_wdata, cfg_wstrb, cfg_wvalid; cfg_wready out
-cfg_b*         out   2+1    cfg_clk    cfg_bresp, cfg_bvalid; cfg_bready in
-cfg_ar*        in    12+1   cfg_clk    cfg_araddr, cfg_arvalid; cfg_arready out
-cfg_r*         out   32+2+1 cfg_clk    cfg_rdata, cfg_rresp, cfg_rvalid; cfg_rready in
-scan_en        in    1      static     scan shift enable, 0 in func
-scan_mode      in    1      static     test mode, 0 in func
-scan_in        in    8      clk        scan chain inputs
-scan_out       out   8      clk        scan chain outputs
-=============  ====  =====  =========  ===================================================
+=============  ====  ======  =========  ===================================================
+port           dir   bits    clock      function
+=============  ====  ======  =========  ===================================================
+clk            in    1                  core clock, 120 MHz
+cfg_clk        in    1                  AXI4-Lite clock, clk divided by two outside
+rst_n          in    1       async      core reset, active low
+cfg_rst_n      in    1       async      AXI4-Lite reset, active low
+pt_tvalid      in    1       clk        point stream
+pt_tready      out   1       clk
+pt_tdata       in    64      clk        {tag[15:0], sample[23:0], line[23:0]}
+pt_tlast       in    1       clk        last point of the current tile
+tl_tvalid      in    1       clk        tile stream
+tl_tready      out   1       clk
+tl_tdata       in    32      clk        header word or two posts
+tl_tlast       in    1       clk        last beat of a tile
+rs_tvalid      out   1       clk        result stream
+rs_tready      in    1       clk
+rs_tdata       out   64      clk        {tag[15:0], y[23:0], x[23:0]}
+rs_tuser       out   4       clk        status: {void_post, clamped, range_sat, norm_sat}
+cfg_aw*        in    12+1    cfg_clk    cfg_awaddr, cfg_awvalid; cfg_awready out
+cfg_w*         in    32+4+1  cfg_clk    cfg_wdata, cfg_wstrb, cfg_wvalid; cfg_wready out
+cfg_b*         out   2+1     cfg_clk    cfg_bresp, cfg_bvalid; cfg_bready in
+cfg_ar*        in    12+1    cfg_clk    cfg_araddr, cfg_arvalid; cfg_arready out
+cfg_r*         out   32+2+1  cfg_clk    cfg_rdata, cfg_rresp, cfg_rvalid; cfg_rready in
+scan_en        in    1       static     scan shift enable, 0 in func
+scan_mode      in    1       static     test mode, 0 in func
+scan_in        in    8       clk        scan chain inputs
+scan_out       out   8       clk        scan chain outputs
+=============  ====  ======  =========  ===================================================
 
 The streams follow AXI4-Stream: a transfer happens on a rising edge of ``clk`` with
 VALID and READY both high, and VALID and the payload stay until the transfer. The
@@ -116,15 +116,15 @@ All registers reset to 0 with the core, except STATUS.CORE_RESET, which the rese
 sets. Fields are unsigned unless marked signed. Reads return the field bits in place
 and 0 elsewhere.
 
-==============  ======  ===========================================================
+==============  ======  =============================================================
 address         access  fields
-==============  ======  ===========================================================
+==============  ======  =============================================================
 0x000 CTRL      RW      [0] RUN: points are accepted; [4] SET: active coefficient set
 0x004 STATUS    R/W1C   [0] CORE_RESET (W1C); [1] TILE_ERROR (W1C); [2] TILE_CURRENT;
                         [3] CURRENT_SLOT; [4] CURRENT_SET; [5] TILE_PENDING
 0x008 USE       RO      [3:0] slot 0, [7:4] slot 1, [11:8] set 0, [15:12] set 1:
                         points accepted whose result has not entered the FIFO
-==============  ======  ===========================================================
+==============  ======  =============================================================
 
 Writes to STATUS bits other than 0 and 1 are ignored. A write of STATUS returns OKAY.
 CURRENT_SLOT and CURRENT_SET describe the current tile only while TILE_CURRENT is 1.
@@ -133,9 +133,9 @@ Otherwise CURRENT_SET reads 0 and CURRENT_SLOT keeps the slot that was last curr
 
 Set constants, set S at base 0x100 + 0x80 S:
 
-======  ============  ====================================================
+======  ============  ==========================================================
 offset  name          fields
-======  ============  ====================================================
+======  ============  ==========================================================
 0x00    LINE_OFF      [23:0] line offset, 4 fraction bits
 0x04    LINE_SCALE    [15:0] LINE_RECIP; [20:16] LINE_SHIFT
 0x08    SAMP_OFF      [23:0] sample offset, 4 fraction bits
@@ -148,7 +148,7 @@ offset  name          fields
 0x1C    MAP_SHIFT     [4:0] MAP_SHIFT_X; [12:8] MAP_SHIFT_Y
 0x20    MAP_X0..X5    one word each at 0x20, 0x24 .. 0x34: [23:0] A0..A5, signed
 0x38    MAP_Y0..Y5    one word each at 0x38, 0x3C .. 0x4C: [23:0] B0..B5, signed
-======  ============  ====================================================
+======  ============  ==========================================================
 
 Coefficient mantissas, at 0x800 + 0x100 POLY + 0x80 SET + 4 TERM, with POLY 0 to 3
 (latitude numerator, latitude denominator, longitude numerator, longitude

@@ -22,29 +22,29 @@ requirements in :doc:`integration`.
 Units
 -----
 
-=====================  ============================================================  ==============================
-unit                   function                                                      storage
-=====================  ============================================================  ==============================
-point_input            point stream slave, normalizes line and sample                four-point input queue
+=====================  =============================================================  ==============================
+unit                   function                                                       storage
+=====================  =============================================================  ==============================
+point_input            point stream slave, normalizes line and sample                 four-point input queue
 point_context          four point contexts, job scheduler, slot and set use counters  flops
 evaluator              monomial generator, lanes, coefficient memory, dividers        see below
-monomial_generator     the 20 monomials of a job, one per cycle                      two pipelined multipliers
-mac_lane (x LANES)     coefficient times monomial, accumulated over a polynomial     18x20 multiplier, accumulator
-coeff_memory           two 64x64 macros, capture registers, configuration port       two ``sram_64x64``
-ratio_divider (x2)     latitude and longitude quotients                              radix-4 sequential
-terrain_lookup         tile position, four-bank read, bilinear interpolation,        multipliers
+monomial_generator     the 20 monomials of a job, one per cycle                       two pipelined multipliers
+mac_lane (x LANES)     coefficient times monomial, accumulated over a polynomial      18x20 multiplier, accumulator
+coeff_memory           two 64x64 macros, capture registers, configuration port        two ``sram_64x64``
+ratio_divider (x2)     latitude and longitude quotients                               radix-4 sequential
+terrain_lookup         tile position, four-bank read, bilinear interpolation,         multipliers
                        height normalization
-tile_memory            eight 512x32 macros, capture registers, tile select           eight ``sram_512x32``
-tile_loader            tile stream slave, header and post writes, slot state         counters, headers
-grid_map               second-order map to grid x and y                              four-entry queue, multiplier
-result_output          result FIFO and result stream master                          eight-entry FIFO
-config_slave           AXI4-Lite slave on ``cfg_clk``                                flops
-config_registers       control, status and per-set constants on ``clk``              flops
+tile_memory            eight 512x32 macros, capture registers, tile select            eight ``sram_512x32``
+tile_loader            tile stream slave, header and post writes, slot state          counters, headers
+grid_map               second-order map to grid x and y                               four-entry queue, multiplier
+result_output          result FIFO and result stream master                           eight-entry FIFO
+config_slave           AXI4-Lite slave on ``cfg_clk``                                 flops
+config_registers       control, status and per-set constants on ``clk``               flops
 clock_gate             wrapper of ``sg13g2_slgcp_1``
 reset_sync             two-stage reset synchronizer with scan bypass
 sram_512x32            wrapper of ``RM_IHPSG13_1P_512x32_c2_bm_bist``
 sram_64x64             wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-=====================  ============================================================  ==============================
+=====================  =============================================================  ==============================
 
 ``LANES`` is a parameter of ``rawang_pkg`` and is 2 or 4. Three lanes is not
 supported, because four polynomials do not share out over three lanes without an idle
@@ -59,9 +59,9 @@ All arithmetic is two's complement and exact unless a saturation is stated. A ri
 shift of a signed value is arithmetic (rounds towards minus infinity). ``sat(x, n)``
 clamps x to the signed n-bit range and reports whether it clamped.
 
-================================  =========  ================  ===========================
+================================  =========  ================  ==================================
 quantity                          bits       fraction bits     range
-================================  =========  ================  ===========================
+================================  =========  ================  ==================================
 line, sample                      24 u       4                 0 to 1,048,575.9375
 normalized s, l, h                18 s       16                -2 to +2
 monomial                          20 s       16                -8 to +8
@@ -72,7 +72,7 @@ latitude, longitude (normalized)  24 s       22                -2 to +2
 elevation post                    16 s       0 (metres)        -32,767 to 32,767; -32,768 is void
 tile position                     14 u       8 (posts)         0 to 62.996
 grid x, y                         24 s       set by the map    saturated
-================================  =========  ================  ===========================
+================================  =========  ================  ==================================
 
 The guard bit of the normalized values lets the edge of the image (+1.0) and a
 moderate overshoot stay exact. Monomials get 20 bits because a cube of a value near 2
@@ -108,20 +108,20 @@ The 20 terms follow the RPC00B term order, with sample in the first (longitude)
 position and line in the second (latitude) position. Each product is truncated to 16
 fraction bits (``>>> 16``); the results always fit 20 bits.
 
-====  ==========  ====================  ====  ==========  ====================
-k     term        value                 k     term        value
-====  ==========  ====================  ====  ==========  ====================
-0     1           (constant, see below) 10    s l h       (m4 * h) >>> 16
-1     s           s                     11    s^3         (m7 * s) >>> 16
-2     l           l                     12    s l^2       (m8 * s) >>> 16
-3     h           h                     13    s h^2       (m9 * s) >>> 16
-4     s l         (s * l) >>> 16        14    s^2 l       (m7 * l) >>> 16
-5     s h         (s * h) >>> 16        15    l^3         (m8 * l) >>> 16
-6     l h         (l * h) >>> 16        16    l h^2       (m9 * l) >>> 16
-7     s^2         (s * s) >>> 16        17    s^2 h       (m7 * h) >>> 16
-8     l^2         (l * l) >>> 16        18    l^2 h       (m8 * h) >>> 16
-9     h^2         (h * h) >>> 16        19    h^3         (m9 * h) >>> 16
-====  ==========  ====================  ====  ==========  ====================
+====  ==========  =====================  ====  ==========  ====================
+k     term        value                  k     term        value
+====  ==========  =====================  ====  ==========  ====================
+0     1           (constant, see below)  10    s l h       (m4 * h) >>> 16
+1     s           s                      11    s^3         (m7 * s) >>> 16
+2     l           l                      12    s l^2       (m8 * s) >>> 16
+3     h           h                      13    s h^2       (m9 * s) >>> 16
+4     s l         (s * l) >>> 16         14    s^2 l       (m7 * l) >>> 16
+5     s h         (s * h) >>> 16         15    l^3         (m8 * l) >>> 16
+6     l h         (l * h) >>> 16         16    l h^2       (m9 * l) >>> 16
+7     s^2         (s * s) >>> 16         17    s^2 h       (m7 * h) >>> 16
+8     l^2         (l * l) >>> 16         18    l^2 h       (m8 * h) >>> 16
+9     h^2         (h * h) >>> 16         19    h^3         (m9 * h) >>> 16
+====  ==========  =====================  ====  ==========  ====================
 
 Polynomials
 ^^^^^^^^^^^
@@ -150,8 +150,8 @@ The sign is negative when exactly one of N and D is negative. When D is zero, q 
 is zero or Q exceeds 2^23 - 1. The divider takes the same number of cycles in every
 case, zero denominator included.
 
-A way to compute this with a 24-step quotient, which the RTL uses: normalize |N| and
-|D| to a leading one in the same bit (shifts zN and zD), let t = 22 + d - zN + zD,
+A way to compute this with a 24-step quotient, which the RTL uses: normalize ``|N|`` and
+``|D|`` to a leading one in the same bit (shifts zN and zD), let t = 22 + d - zN + zD,
 saturate when t > 23, give 0 when t < 0, and otherwise take
 F = floor(Nn * 2^23 / Dn) and Q = F >> (23 - t).
 
@@ -267,14 +267,14 @@ over four banks by parity, bank = 2 (R mod 2) + (C mod 2), so the four posts of 
 interpolation cell lie in four different banks and a lookup reads them in one cycle.
 A bank holds 32 x 32 posts, two to a 32-bit word:
 
-===========  ==========================================
+===========  ============================================
 item         value
-===========  ==========================================
+===========  ============================================
 bank         2 (R mod 2) + (C mod 2)
 word         16 (R >> 1) + (C >> 2)
 half         (C >> 1) mod 2 (0: bits 15:0, 1: bits 31:16)
 macro        ``u_tile_<slot>_<bank>``
-===========  ==========================================
+===========  ============================================
 
 One 512x32 macro is one bank of one slot. There are two slots, so eight macros. The
 loader writes only the slot that is neither current nor pending, so a load and a
@@ -339,12 +339,12 @@ any case). When ``cfg_rst_n`` is asserted alone, the slave drops its transaction
 without a response and the core keeps running. The core may still perform the request
 that it had already seen, as a whole. The exact rules are in :doc:`interface`.
 
-=======  ======================  ========================  ===============================
-mode     constraints             clocks                    held
-=======  ======================  ========================  ===============================
+=======  ======================  =========================  ===============================
+mode     constraints             clocks                     held
+=======  ======================  =========================  ===============================
 func     constraints/func.sdc    clk 8.333, cfg_clk 16.666  scan_en = 0, scan_mode = 0
-shift    constraints/shift.sdc   both 40 ns (25 MHz)       scan_en = 1, scan_mode = 1
-=======  ======================  ========================  ===============================
+shift    constraints/shift.sdc   both 40 ns (25 MHz)        scan_en = 1, scan_mode = 1
+=======  ======================  =========================  ===============================
 
 Full scan is stitched into eight chains of near equal length after the first
 placement. A chain passes between the two clock domains only through a lockup latch,
@@ -416,16 +416,29 @@ south centre with the lanes between their pin edges. The middle band holds the p
 path, the contexts, the monomial generator, the lookup and the loader, and the east
 region below the keep-out the dividers, the map and the result FIFO.
 
+Logic of other units that lands in a channel or beside a macro end must leave it
+around the macros, which block Metal2 to Metal4, and that is what crowded the channel
+mouths in the first layouts. Soft placement blockages therefore keep cells out of the
+middle of each pair channel (a band of seven rows stays open along each pin edge for
+the pair's own logic), out of the first 20 um at each end of the pair and lane
+channels, out of the neck between pair 3 and the coefficient stack, and out of a strip
+beside the stack's east end and a square above each of its top corners. The south pin
+group is centred on the edge east of the stack, which keeps the configuration logic
+off the stack's corner.
+
 The north-east corner, 15% of the width by 20% of the height, is kept clear for the
 chip's process and temperature monitor: no rows, cells, pins or wiring on Metal1 to
 Metal5. Signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1.
 
 The grid has TopMetal1 straps running north-south over the whole block and ties every
-Metal1 rail straight up to each strap with a via stack. Rows are 3.78 um, nine Metal5
-tracks, and every fourth Metal4 and Metal5 track is reserved for the chip's buses, so
-one rail in four lies on the reserved phase whatever it is. Metal5 straps are
-therefore used only over the macros, between reserved tracks, to reach their Metal4
-supply pins. The static drop limit is 3% of the supply on each rail at the typical
+Metal1 rail up to each strap with a via stack. Rows are 3.78 um, nine Metal5 tracks,
+and every fourth Metal4 and Metal5 track is reserved for the chip's buses, so three
+rails in four lie on a reserved Metal5 track or next to one. A stack's vias above
+Metal4 therefore stand at the nearest height midway between two reserved Metal5
+tracks, at most 0.84 um from the rail, and a Metal4 stub under the strap joins them to
+the vias at the rail. Each strap is centred between two reserved Metal4 tracks, so
+the stubs stay clear of them too. Metal5 straps are used only over the macros, between
+reserved tracks, to reach their Metal4 supply pins. The static drop limit is 3% of the supply on each rail at the typical
 corner with the workload's activity.
 
 The ``clk`` root enters in the south-east pin group. The trunk, from the root to the
@@ -442,8 +455,9 @@ only tighten it. Cells with five or more signal pins get one site of padding on 
 side from the first global placement on. Every fourth Metal4 and Metal5 track carries
 a routing blockage across the core, so that no block wiring uses it. The clock trunk
 gets the double-spacing rule and a Metal4 to Metal5 layer range. A check of the routed
-database reports trunk wiring below Metal4, lost padding and block signal wiring on
-reserved tracks, and must report zero of each.
+database reports trunk wiring below Metal4, lost padding, block signal wiring on
+reserved tracks, and block metal of any net (supply included) on a reserved track or
+within spacing of it outside the SRAM footprints, and must report zero of each.
 
 Verification
 ------------

@@ -128,6 +128,34 @@ foreach port $clock_ports {
     }
 }
 puts "cts: $small_clock_buffers buffers for clock nets that the tree builder left alone"
+
+# The builder keeps clusters of 8 at the leaves but not above them: a small tree can hang all its leaf
+# buffers on the port. Such a net is split into groups of at most 8 loads, by position, each behind a
+# buffer at the group's centre, before the trees are balanced.
+set split_cell sg13g2_buf_8
+set split_buffers 0
+foreach port $clock_ports {
+    foreach net [clock_network $port] {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            list $x $y $iterm
+        }]
+        if {[llength $loads] <= $cluster_size} continue
+        set groups [expr {int(ceil(double([llength $loads]) / $cluster_size))}]
+        set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+            incr split_buffers
+            insert_buffer -buffer_cell $split_cell -load_pins [get_pins [lmap load $group {pin_name [lindex $load 2]}]] \
+                -location [list $x $y] -buffer_name ${port}_split_$split_buffers -net_name ${port}_split_$split_buffers
+        }
+    }
+}
+puts "cts: $split_buffers buffers split clock nets of more than $cluster_size loads"
 estimate_parasitics -placement
 
 # Grows a chain of delay buffers from a net towards its loads while each buffer brings a measure
