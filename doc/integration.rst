@@ -126,9 +126,9 @@ shift protocol, and ``make check-scan-description`` traces it in the netlist.
 Power
 -----
 
-At the sustained workload of the testbench the block draws @POWER@ mW at the typical
-corner (run @RUN@), with the SRAMs' figures from their Liberty views. The static drop
-is @DROP@ of the supply, against the block's share of 3% per rail.
+At the sustained workload of the testbench the block draws 33.6 mW at the typical
+corner (run full3), with the SRAMs' figures from their Liberty views. The static drop
+is 0.49% of the supply on VSS and 0.23% on VDD, against the block's share of 3% per rail.
 
 Hand-off views
 --------------
@@ -173,7 +173,9 @@ the block's 5% derates and their delay tables none, so the chip derates the bloc
 delays as it does any cell's, but never its timing checks. ``make check-model`` times
 each view in a small top with the block's constraints and compares every port's
 setup, hold and output figures with the block's own timing at the same corner. The
-largest differences were @MODELDIFF@.
+largest differences on the layout of run full3 were 17.7 ps at the slow corner,
+10.2 ps at the typical and 6.6 ps at the fast one, each with the view the stricter
+of the two (see the hand-off record in runs).
 
 Known limits
 ------------
@@ -188,4 +190,9 @@ Known limits
   the 40 ns cycle.
 - The netlist has no supply pins.
 - No chip-level router has been run against the LEF abstract.
-- @LIMITS@
+- The slow view comes within 2.3 ps of the model check's 20 ps bar.
+- The block holds 45,100 cells at synthesis, two lanes, so one point takes 156
+  cycles of ``clk`` at the sustained rate.
+- The block's setup slack at the slow corner is +0.942 ns and its hold slack at the fast
+  corner +0.088 ns (run full3). The worst setup paths are single-cycle multipliers of the
+  monomial generator and the lanes.

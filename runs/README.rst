@@ -65,3 +65,28 @@ otherwise. Area is standard-cell area without fill.
      - 0 (global route)
      - 0 router markers
      - 764,467
+   * - :doc:`mutants`
+     - the RTL of commit ``26be15f`` with the bench of ``f13ef98``
+     - sign-off function checks (so_mut2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`closure`, jog1
+     - the jogged grid on the floorplan of full2
+     - routed; sign-off slack, electrical and clocks
+     - +1.038 (sign-off)
+     - +0.081 (sign-off)
+     - 90 tracks on 72 edges (global route)
+     - 0 router markers
+     - not recorded
+   * - :doc:`closure`, full3
+     - jogged grid, soft blockages, split clock root (commit ``d19b304``)
+     - GDS, full sign-off with ``--record``; hand-off views (:doc:`handoff`, :doc:`worst_paths`)
+     - +0.942 (sign-off)
+     - +0.088 (sign-off; removal +0.079)
+     - 0 (global route)
+     - 0
+     - 764,440
+
