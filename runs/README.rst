@@ -89,4 +89,11 @@ otherwise. Area is standard-cell area without fill.
      - 0 (global route)
      - 0
      - 764,440
-
+   * - :doc:`release`
+     - the layout of full3 with its views (commit ``c3dc38f``)
+     - full sign-off with ``--release``, eight planted faults
+     - +0.942 (sign-off)
+     - +0.088 (sign-off; removal +0.079)
+     - 0 (global route)
+     - 0
+     - 764,440

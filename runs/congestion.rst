@@ -165,8 +165,9 @@ the clock-tree script.
 Not checked
 -----------
 
-Of sign-off only the slack and electrical checks ran, so DRC, LVS, drop and the rest are
-open. Placement seeds 2 and 3 still leave 3 tracks each at the west mouths of pairs 1
-and 2; the flow uses seed 1. The result was built with the power grid of commit
-``9c32f3c``, before the Metal2 jog of the rail stacks. The floorplan section of the
-specification does not yet describe the soft blockages or the centred south pin group.
+Of sign-off only the slack and electrical checks ran on this result, so DRC, LVS, drop
+and the rest were left to the closed layout. Placement seeds 2 and 3 still leave 3
+tracks each at the west mouths of pairs 1 and 2; the flow uses seed 1. The result was
+built with the power grid of commit ``9c32f3c``, before the rail jogs. The fanout fault,
+the combination with the jogged grid (no overflow) and the full sign-off of both are in
+:doc:`closure`.
