@@ -12,8 +12,10 @@ Clocks
 flip-flop outside the block, so that each rising edge of ``cfg_clk`` follows a rising
 edge of ``clk`` at the block's pins by 0 to 0.6 ns. The block's constraints time
 every path between the two clocks at 8.333 ns over that window, so the chip must
-keep the divider's delay, including its clock tree, within it. No synchronizer
-protects the data paths between the two domains. In scan shift both clocks run at
+keep the divider's delay, including its clock tree, within it. The data paths
+between the two domains are timed as synchronous paths; only the request,
+acknowledge and link levels of the AXI4-Lite handshake also pass through two-stage
+synchronizers. In scan shift both clocks run at
 25 MHz from the tester.
 
 Resets
@@ -26,8 +28,8 @@ source. Each can be asserted alone (see the interface page, "Resets").
 After a core reset the SRAM contents are kept, but every core register is back at its
 reset value and set 0 is the active set. Software writes CTRL with SET = 1 and RUN = 0,
 writes the constants and mantissas of set 0, then writes CTRL with SET = 0 and RUN = 1.
-Any tile stream that the reset cut must be sent again whole, and points wait for a
-current tile. An AXI4-Lite access that met the reset may have ended with SLVERR, and
+Both tile slots are marked empty, so a tile must be loaded before points are taken
+again, and a tile stream that the reset cut is sent again whole. An AXI4-Lite access that met the reset may have ended with SLVERR, and
 software repeats it once the core has left reset.
 
 After an AXI4-Lite reset alone the core keeps running. An access that was in flight
@@ -109,6 +111,10 @@ edge. The block's static drop limit is 3% of the supply on each rail at the typi
 corner, which is the block's share of the chip's budget; the drop analysis of the
 sign-off feeds the grid at exactly those crossings (``signoff/feed_points.toml``).
 
+At the sustained workload of the testbench the block draws 33.6 mW at the typical
+corner (run full3), with the SRAMs' figures from their Liberty views. The static drop
+is 0.49% of the supply on VSS and 0.23% on VDD, against the block's share of 3% per rail.
+
 Scan
 ----
 
@@ -122,13 +128,6 @@ with each rising edge of ``cfg_clk`` 0 to 0.6 ns after that of ``clk``. ``rst_n`
 the reset synchronizers, so a low level clears the flops at once. The scan
 description (``rawang_rpc_scan.txt``) lists each chain's ends, its crossing and the
 shift protocol, and ``make check-scan-description`` traces it in the netlist.
-
-Power
------
-
-At the sustained workload of the testbench the block draws 33.6 mW at the typical
-corner (run full3), with the SRAMs' figures from their Liberty views. The static drop
-is 0.49% of the supply on VSS and 0.23% on VDD, against the block's share of 3% per rail.
 
 Hand-off views
 --------------
