@@ -23,7 +23,8 @@ commit `d19b304`, and the figures come from sign-off run `full3`
 ([runs/closure.rst](runs/closure.rst)), a full `signoff run --record` on that layout,
 unless the row names another run. The release run `rel1` (`signoff run --release`)
 passed on commit `c3dc38f`, with the same layout and views ([runs/release.rst](runs/release.rst));
-the tagged commit adds only documentation and the run's record to it. Own checks are the make targets named.
+the tagged commit adds only documentation and the run's record to it. Own checks are
+the make targets named.
 
 | target | specification | measured | run |
 |---|---|---|---|
