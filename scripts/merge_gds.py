@@ -41,7 +41,12 @@ for info in layout.layer_infos():
     if info.datatype in (2, 25):
         shapes = top.shapes(layout.layer(info))
         pins[str(info)] = shapes.size()
-layout.write(arguments["output"])
+# Fixed library name and zero dates in BGNLIB and BGNSTR, so that one DEF always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_libname = top.name
+layout.write(arguments["output"], save)
 print("merge_gds: %s with %d cells under %s, pin and text shapes %s" % (
     arguments["output"], len(list(top.each_child_cell())), top.name,
     ", ".join("%s %d" % (name, count) for name, count in sorted(pins.items()))))
