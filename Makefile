@@ -244,7 +244,7 @@ check-rules: $(D)/finish.odb
 	grep '^check_rules:' $(D)/logs/check_rules.log || tail -20 $(D)/logs/check_rules.log; exit $$status
 
 check-rules-case: $(D)/finish.odb
-	@for case in reserved_track supply_landing; do \
+	@for case in reserved_track supply_landing trunk_spacing; do \
 	    PNR="$(PNR)" sh tests/cases/check_rules_$$case.sh $< > $(D)/logs/check_rules_$$case.log 2>&1 \
 	        || { tail -20 $(D)/logs/check_rules_$$case.log; exit 1; }; \
 	    tail -1 $(D)/logs/check_rules_$$case.log; \
@@ -406,10 +406,14 @@ handoff-update: $(HANDOFF)/MANIFEST
 
 # Bad inputs that sign-off plants in a copy of the project at release, one for each own check with a failing case.
 # Each changes a built file in place; the check that must then fail names the same file with -o.
-.PHONY: plant-supply-landing plant-broken-lef plant-swapped-view plant-swapped-scan-outputs plant-cut-scan-link plant-changed-budget check-handoff-sdc
+.PHONY: plant-supply-landing plant-trunk-spacing plant-broken-lef plant-swapped-view plant-swapped-scan-outputs plant-cut-scan-link plant-changed-budget check-handoff-sdc
 
 plant-supply-landing:
 	@FLOW_IN=$(D)/finish.odb FLOW_OUT=$(D)/finish.odb $(PNR) tests/cases/reserved_track_supply.tcl > $(D)/logs/plant.log 2>&1 \
+	    || { tail -20 $(D)/logs/plant.log; exit 1; }
+
+plant-trunk-spacing:
+	@FLOW_IN=$(D)/finish.odb FLOW_OUT=$(D)/finish.odb $(PNR) tests/cases/trunk_single_spacing.tcl > $(D)/logs/plant.log 2>&1 \
 	    || { tail -20 $(D)/logs/plant.log; exit 1; }
 
 plant-broken-lef:

@@ -181,6 +181,62 @@ puts "check_rules: [llength $trunk_nets] clock trunk nets, pin access within $pi
 report_count "clock trunk wire below [lindex $trunk_layers 0] ([um $low_trunk_length] um)" [llength $low_trunk] $low_trunk
 report_count "clock trunk nets without the rule $trunk_rule" [llength $trunk_without_rule] $trunk_without_rule
 
+# Trunk spacing is measured against every other metal of the trunk layers further down, as the walk over all
+# nets meets it. Each trunk shape goes into square buckets over its box grown by twice the layer's spacing.
+set bucket_size [expr {round(10.0 * $dbu)}]
+set trunk_shapes {}
+set trunk_buckets {}
+set trunk_reach {}
+foreach layer_name $trunk_layers {
+    dict set trunk_reach $layer_name [expr {$trunk_spacing_factor * [[$tech findLayer $layer_name] getSpacing]}]
+}
+foreach net $trunk_nets {
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ni $trunk_layers} continue
+        set reach [dict get $trunk_reach $layer]
+        set index [llength $trunk_shapes]
+        lappend trunk_shapes [list [$net getName] $layer $x0 $y0 $x1 $y1]
+        for {set bx [expr {($x0 - $reach) / $bucket_size}]} {$bx <= ($x1 + $reach) / $bucket_size} {incr bx} {
+            for {set by [expr {($y0 - $reach) / $bucket_size}]} {$by <= ($y1 + $reach) / $bucket_size} {incr by} {
+                dict lappend trunk_buckets "$layer $bx $by" $index
+            }
+        }
+    }
+}
+
+# Metal runs beside a trunk shape when the two overlap along one axis; the gap across is then their distance.
+# Shapes that only meet corner to corner are left to the kit's own rules.
+set trunk_crowded {}
+set trunk_nearest {}
+proc check_beside_trunk {name layer x0 y0 x1 y1 kind} {
+    global trunk_shapes trunk_buckets trunk_reach trunk_crowded trunk_nearest bucket_size
+    if {![dict exists $trunk_reach $layer]} return
+    set reach [dict get $trunk_reach $layer]
+    set seen {}
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+            if {![dict exists $trunk_buckets "$layer $bx $by"]} continue
+            foreach index [dict get $trunk_buckets "$layer $bx $by"] {
+                if {[dict exists $seen $index]} continue
+                dict set seen $index 1
+                lassign [lindex $trunk_shapes $index] trunk_net trunk_layer tx0 ty0 tx1 ty1
+                if {$trunk_net eq $name} continue
+                set gap_x [expr {max($x0 - $tx1, $tx0 - $x1)}]
+                set gap_y [expr {max($y0 - $ty1, $ty0 - $y1)}]
+                if {$gap_x > 0 && $gap_y > 0} continue
+                set gap [expr {max($gap_x, $gap_y, 0)}]
+                if {![dict exists $trunk_nearest $layer] || $gap < [dict get $trunk_nearest $layer]} {
+                    dict set trunk_nearest $layer $gap
+                }
+                if {$gap < $reach} {
+                    lappend trunk_crowded "$name $kind on $layer ([um $x0], [um $y0]) to ([um $x1], [um $y1]), [um $gap] um from $trunk_net"
+                }
+            }
+        }
+    }
+}
+
 # 2. padding
 # A padded cell needs padding_sites free sites on each side in its row, free meaning no cell
 # but fill. The edge of a row counts as free.
@@ -295,12 +351,15 @@ foreach net [$block getNets] {
                     lassign [$box getViaXY] x y
                     foreach pad [$via getBoxes] {
                         set layer [[$pad getTechLayer] getName]
+                        check_beside_trunk $name $layer [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
+                            [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}] "supply via"
                         if {![dict exists $reserved_stripes $layer]} continue
                         check_near_reserved $name $layer [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
                             [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}] "supply via"
                     }
                 } else {
                     set layer [[$box getTechLayer] getName]
+                    check_beside_trunk $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] "supply wire"
                     if {![dict exists $reserved_stripes $layer]} continue
                     check_near_reserved $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] "supply wire"
                 }
@@ -311,6 +370,7 @@ foreach net [$block getNets] {
     incr checked_nets
     foreach shape [wire_shapes $net] {
         lassign $shape layer x0 y0 x1 y1 kind
+        check_beside_trunk $name $layer $x0 $y0 $x1 $y1 $kind
         if {![dict exists $reserved_stripes $layer]} continue
         if {[reserved_track_near $layer $x0 $y0 $x1 $y1 0] ne ""} {
             set centre [lindex [reserved_track_near $layer $x0 $y0 $x1 $y1 0] 1]
@@ -324,8 +384,36 @@ report_count "signal wires and vias on reserved tracks" [llength $on_reserved] $
 puts "check_rules: every net checked for metal within spacing of those tracks, outside [llength $macro_boxes] macros"
 report_count "block metal on or within spacing of reserved tracks" [llength $near_reserved] $near_reserved
 
+# the SRAMs' pins and obstructions on the trunk layers
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set transform [$inst getTransform]
+    set boxes [lmap box [$master getObstructions] { list obstruction $box }]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend boxes [list "pin [$mterm getName]" $box] }
+        }
+    }
+    foreach item $boxes {
+        lassign $item kind box
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        set rect [$box getBox]
+        $transform apply $rect
+        check_beside_trunk [$inst getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $kind
+    }
+}
+set nearest [join [lmap layer $trunk_layers {
+    expr {[dict exists $trunk_nearest $layer] ? "$layer [um [dict get $trunk_nearest $layer]] um" : "$layer none"}
+}] ", "]
+puts "check_rules: [llength $trunk_shapes] trunk shapes on [join $trunk_layers " and "], against [join [lmap layer $trunk_layers {
+    format "%s um on %s" [um [dict get $trunk_reach $layer]] $layer
+}] " and "]; nearest metal beside them: $nearest"
+report_count "metal beside clock trunk wiring within twice the layer's spacing" [llength $trunk_crowded] $trunk_crowded
+
 if {$failures > 0} {
-    puts "check_rules: $failures of 5 checks failed"
+    puts "check_rules: $failures of 6 checks failed"
     exit 1
 }
-puts "check_rules: all 5 checks passed"
+puts "check_rules: all 6 checks passed"

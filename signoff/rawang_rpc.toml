@@ -95,6 +95,14 @@ needs = ["build/rawang_rpc/finish.odb"]
 release = true
 
 [[fault]]
+name = "trunk_at_single_spacing"
+build = "make -o build/rawang_rpc/finish.odb plant-trunk-spacing"
+command = "make -o build/rawang_rpc/finish.odb check-rules"
+says = "FAIL metal beside clock trunk wiring"
+needs = ["build/rawang_rpc/finish.odb"]
+release = true
+
+[[fault]]
 name = "broken_lef"
 build = "make -o build/rawang_rpc/finish.odb plant-broken-lef"
 command = "make -o build/rawang_rpc/finish.odb check-lef"
