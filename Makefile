@@ -304,14 +304,18 @@ $(INTEGRATION)/$(TOP).v: $(D)/finish.odb scripts/handoff_netlist.tcl
 	@grep '^handoff_netlist:' $(D)/logs/handoff_netlist.log
 
 # Each boundary form is read back beside the block's own constraints and must resolve to the same ones.
-handoff-sdc: $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc
+# The shift views' constraints, with scan_en free, get a boundary form of their own.
+handoff-sdc: $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc $(INTEGRATION)/$(TOP)_shift_view.sdc
+
+handoff_sdc_source = $(if $(filter shift_view,$(1)),$(SHIFT_VIEW_SDC),constraints/$(1).sdc)
 
 $(INTEGRATION)/$(TOP)_func.sdc: $(SDC)
 $(INTEGRATION)/$(TOP)_shift.sdc: $(SDC_SHIFT)
+$(INTEGRATION)/$(TOP)_shift_view.sdc: $(SHIFT_VIEW_SDC)
 $(INTEGRATION)/$(TOP)_%.sdc: $(D)/finish.odb scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
 	@mkdir -p $(@D) $(D)/logs
-	@tclsh scripts/handoff_sdc.tcl constraints/$*.sdc $@ || { rm -f $@; exit 1; }
-	@FLOW_IN=$< FLOW_SDC=constraints/$*.sdc HANDOFF_SDC=$@ $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$*.log 2>&1; \
+	@tclsh scripts/handoff_sdc.tcl $(call handoff_sdc_source,$*) $@ || { rm -f $@; exit 1; }
+	@FLOW_IN=$< FLOW_SDC=$(call handoff_sdc_source,$*) HANDOFF_SDC=$@ $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$*.log 2>&1; \
 	    status=$$?; grep '^check_handoff_sdc:' $(D)/logs/check_handoff_sdc_$*.log || tail -20 $(D)/logs/check_handoff_sdc_$*.log; \
 	    if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
@@ -329,43 +333,74 @@ handoff-sdc-case: $(INTEGRATION)/$(TOP)_func.sdc
 	    > $(D)/logs/handoff_sdc_case.log 2>&1 || { tail -20 $(D)/logs/handoff_sdc_case.log; exit 1; }
 	@tail -1 $(D)/logs/handoff_sdc_case.log
 
-# Timing views at three corners from the routed database, each written in a session of its own, since with
-# several corners loaded the fast view takes the slow clock-to-output
+# Timing views from the routed database, each corner in sessions of its own, since with several corners loaded
+# the fast view takes the slow clock-to-output. The functional views cover three corners, the shift views the two
+# of sign-off. Ports that a bound ignoring clock latency measures take their arcs from a second session with ideal
+# clocks. The shift views reuse their corner's SPEF and come from the shift constraints with scan_en free.
 ROUTED_DB ?= $(D)/finish.odb
 VIEWS := $(D)/views
 VIEW_CORNERS := slow typ fast
+SHIFT_CORNERS := slow fast
+SHIFT_VIEW_SDC := $(VIEWS)/$(TOP)_shift_view.sdc
 MODEL_CHECK := $(D)/model_check
+VIEW_SCRIPTS := scripts/handoff.tcl scripts/view_corners.tcl scripts/port_timing.tcl scripts/merge_view.tcl flow/settings.tcl
+
+# mode:view:corner of each view
+MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),func:$(corner):$(corner)) $(foreach corner,$(SHIFT_CORNERS),shift:shift_$(corner):$(corner))
+LIBERTY := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(SHIFT_CORNERS:%=$(VIEWS)/$(TOP)_shift_%.lib)
 
 .PHONY: liberty check-model check-model-case worst-paths
 
-liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+liberty: $(LIBERTY)
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(ROUTED_DB) scripts/handoff.tcl scripts/view_corners.tcl flow/settings.tcl $(SDC)
+$(SHIFT_VIEW_SDC): $(SDC_SHIFT) scripts/view_sdc.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/view_sdc.tcl $(SDC_SHIFT) $@ || { rm -f $@; exit 1; }
+
+# A view: $(1) its name, $(2) corner, $(3) constraints. A functional view writes its corner's SPEF afresh.
+define view_rule
+$(VIEWS)/$(TOP)_$(1).lib: $(ROUTED_DB) $(VIEW_SCRIPTS) $(3) $(if $(filter shift_%,$(1)),$(VIEWS)/$(TOP)_$(2).spef)
 	@mkdir -p $(VIEWS) $(D)/logs
-	@FLOW_IN=$(ROUTED_DB) FLOW_SDC=$(SDC) HANDOFF_DIR=$(VIEWS) HANDOFF_CORNER=$* \
-	    $(PNR) scripts/handoff.tcl > $(D)/logs/view_$*.log 2>&1 \
-	    || { tail -20 $(D)/logs/view_$*.log; rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef; exit 1; }
-	@grep '^handoff:' $(D)/logs/view_$*.log
+	$(if $(filter shift_%,$(1)),,@rm -f $(VIEWS)/$(TOP)_$(2).spef)
+	@for clocks in propagated ideal; do \
+	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$(3) HANDOFF_DIR=$(VIEWS) HANDOFF_CORNER=$(2) HANDOFF_VIEW=$(1) HANDOFF_CLOCKS=$$$$clocks \
+	        HANDOFF_SPEF=$(VIEWS)/$(TOP)_$(2).spef $(PNR) scripts/handoff.tcl > $(D)/logs/view_$(1)_$$$$clocks.log 2>&1 \
+	        || { tail -20 $(D)/logs/view_$(1)_$$$$clocks.log; rm -f $$@; exit 1; }; \
+	    grep '^handoff:' $(D)/logs/view_$(1)_$$$$clocks.log; \
+	done
+	@tclsh scripts/merge_view.tcl $(VIEWS)/$(TOP)_$(1)_propagated.lib $(VIEWS)/$(TOP)_$(1).bounded $$@ || { rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner),$(corner),$(SDC))))
+$(foreach corner,$(SHIFT_CORNERS),$(eval $(call view_rule,shift_$(corner),$(corner),$(SHIFT_VIEW_SDC))))
 
-# each view in a small top against the block's own port timing at its corner, every corner run
-check-model: liberty
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib
+	@test -s $@ || { echo "$@ was not written with its view"; exit 1; }
+
+# each view in a small top against the block's own port timing at its corner and in its mode, every view run
+check-model: liberty $(SHIFT_VIEW_SDC)
 	@mkdir -p $(MODEL_CHECK)
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$(SDC) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
-	        FIGURES=$(MODEL_CHECK)/block_$$corner.txt $(PNR) scripts/block_port_timing.tcl > $(D)/logs/block_ports_$$corner.log 2>&1 \
-	        || { tail -20 $(D)/logs/block_ports_$$corner.log; echo "check_model: FAIL no block figures at the $$corner corner"; status=1; continue; }; \
-	    MODEL_LIB=$(VIEWS)/$(TOP)_$$corner.lib MODEL_CORNER=$$corner FLOW_SDC=$(SDC) BLOCK_FIGURES=$(MODEL_CHECK)/block_$$corner.txt \
-	        WORK=$(MODEL_CHECK) sta -no_splash -exit scripts/check_model.tcl > $(D)/logs/check_model_$$corner.log 2>&1 || status=1; \
-	    grep '^check_model:' $(D)/logs/check_model_$$corner.log || { tail -20 $(D)/logs/check_model_$$corner.log; status=1; }; \
+	for run in $(MODEL_VIEWS); do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    sdc=$(SDC); if [ $$1 = shift ]; then sdc=$(SHIFT_VIEW_SDC); fi; \
+	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$$sdc VIEW_CORNER=$$3 VIEW_SPEF=$(VIEWS)/$(TOP)_$$3.spef \
+	        FIGURES=$(MODEL_CHECK)/block_$$2.txt $(PNR) scripts/block_port_timing.tcl > $(D)/logs/block_ports_$$2.log 2>&1 \
+	        || { tail -20 $(D)/logs/block_ports_$$2.log; echo "check_model: FAIL $$2: no block figures"; status=1; continue; }; \
+	    MODEL_LIB=$(VIEWS)/$(TOP)_$$2.lib MODEL_VIEW=$$2 MODEL_CORNER=$$3 MODEL_MODE=$$1 FLOW_SDC=$$sdc \
+	        BLOCK_FIGURES=$(MODEL_CHECK)/block_$$2.txt WORK=$(MODEL_CHECK) \
+	        sta -no_splash -exit scripts/check_model.tcl > $(D)/logs/check_model_$$2.log 2>&1 || status=1; \
+	    grep '^check_model:' $(D)/logs/check_model_$$2.log || { tail -20 $(D)/logs/check_model_$$2.log; status=1; }; \
 	done; \
 	exit $$status
 
-# the fast view read as the slow one, which the model check must refuse
-check-model-case: liberty
-	@PNR="$(PNR)" sh tests/cases/check_model_swapped_corner.sh $(ROUTED_DB) $(VIEWS) > $(D)/logs/check_model_case.log 2>&1 \
-	    || { tail -20 $(D)/logs/check_model_case.log; exit 1; }
-	@tail -1 $(D)/logs/check_model_case.log
+# Views that the model check must refuse: the fast functional view read as the slow one, the slow view with the
+# setup arc of rst_n 0.1 ns late, and the fast shift view read as the slow one
+check-model-case: liberty $(SHIFT_VIEW_SDC)
+	@for case in swapped_corner shifted_reset_arc swapped_shift_corner; do \
+	    PNR="$(PNR)" sh tests/cases/check_model_$$case.sh $(ROUTED_DB) $(VIEWS) $(SHIFT_VIEW_SDC) > $(D)/logs/check_model_$$case.log 2>&1 \
+	        || { tail -20 $(D)/logs/check_model_$$case.log; exit 1; }; \
+	    tail -1 $(D)/logs/check_model_$$case.log; \
+	done
 
 # ten worst setup endpoints in func at the slow corner, ten worst hold endpoints in both modes at the fast one
 worst-paths: $(ROUTED_DB) scripts/worst_paths.tcl scripts/view_corners.tcl
@@ -383,10 +418,12 @@ worst-paths: $(ROUTED_DB) scripts/worst_paths.tcl scripts/view_corners.tcl
 # the ones rebuilt here; the GDS, netlist and SPEF are built only. HANDOFF_RUN names the layout run in MANIFEST.
 HANDOFF := $(D)/handoff
 HANDOFF_RUN ?= unnamed
-HANDOFF_TEXT := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_scan.txt
+HANDOFF_TEXT := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(SHIFT_CORNERS:%=$(TOP)_shift_%.lib) \
+    $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_shift_view.sdc $(TOP)_scan.txt
 HANDOFF_BUILT := $(TOP).gds $(TOP).v $(VIEW_CORNERS:%=$(TOP)_%.spef)
-HANDOFF_SOURCES := $(LEF) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) \
-    $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc $(INTEGRATION)/$(TOP)_scan.txt $(INTEGRATION)/$(TOP).v $(D)/final.gds
+HANDOFF_SOURCES := $(LEF) $(LIBERTY) $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) \
+    $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc $(INTEGRATION)/$(TOP)_shift_view.sdc \
+    $(INTEGRATION)/$(TOP)_scan.txt $(INTEGRATION)/$(TOP).v $(D)/final.gds
 
 handoff: $(HANDOFF)/MANIFEST
 
@@ -406,7 +443,8 @@ handoff-update: $(HANDOFF)/MANIFEST
 
 # Bad inputs that sign-off plants in a copy of the project at release, one for each own check with a failing case.
 # Each changes a built file in place; the check that must then fail names the same file with -o.
-.PHONY: plant-supply-landing plant-broken-lef plant-swapped-view plant-swapped-scan-outputs plant-cut-scan-link plant-changed-budget check-handoff-sdc
+.PHONY: plant-supply-landing plant-broken-lef plant-swapped-view plant-shifted-reset-arc plant-swapped-shift-view \
+    plant-swapped-scan-outputs plant-cut-scan-link plant-changed-budget check-handoff-sdc
 
 plant-supply-landing:
 	@FLOW_IN=$(D)/finish.odb FLOW_OUT=$(D)/finish.odb $(PNR) tests/cases/reserved_track_supply.tcl > $(D)/logs/plant.log 2>&1 \
@@ -419,6 +457,13 @@ plant-broken-lef:
 
 plant-swapped-view:
 	@cp $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_slow.lib
+
+plant-shifted-reset-arc:
+	@tclsh tests/cases/shift_view_arc.tcl $(VIEWS)/$(TOP)_slow.lib rst_n setup_rising 0.1 $(VIEWS)/$(TOP)_slow.lib.shifted
+	@mv $(VIEWS)/$(TOP)_slow.lib.shifted $(VIEWS)/$(TOP)_slow.lib
+
+plant-swapped-shift-view:
+	@cp $(VIEWS)/$(TOP)_shift_fast.lib $(VIEWS)/$(TOP)_shift_slow.lib
 
 plant-swapped-scan-outputs:
 	@sed -i -e 's/(scan_out\[0\])/(scan_out_swap)/' -e 's/(scan_out\[1\])/(scan_out[0])/' -e 's/(scan_out_swap)/(scan_out[1])/' \
@@ -434,8 +479,9 @@ plant-changed-budget:
 # the boundary SDCs as they stand, against the block's own constraints
 check-handoff-sdc:
 	@status=0; \
-	for mode in func shift; do \
-	    FLOW_IN=$(D)/finish.odb FLOW_SDC=constraints/$$mode.sdc HANDOFF_SDC=$(INTEGRATION)/$(TOP)_$$mode.sdc \
+	for mode in func shift shift_view; do \
+	    sdc=constraints/$$mode.sdc; if [ $$mode = shift_view ]; then sdc=$(SHIFT_VIEW_SDC); fi; \
+	    FLOW_IN=$(D)/finish.odb FLOW_SDC=$$sdc HANDOFF_SDC=$(INTEGRATION)/$(TOP)_$$mode.sdc \
 	        $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$$mode.log 2>&1 || status=1; \
 	    grep '^check_handoff_sdc:' $(D)/logs/check_handoff_sdc_$$mode.log || { tail -20 $(D)/logs/check_handoff_sdc_$$mode.log; status=1; }; \
 	done; \
