@@ -63,6 +63,14 @@ committed = "handoff/rawang_rpc_*.lib"
 built = "build/rawang_rpc/handoff/rawang_rpc_*.lib"
 
 [[rebuilt]]
+committed = "handoff/rawang_rpc_shift_*.lib"
+built = "build/rawang_rpc/handoff/rawang_rpc_shift_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rawang_rpc_shift_view.sdc"
+built = "build/rawang_rpc/handoff/rawang_rpc_shift_view.sdc"
+
+[[rebuilt]]
 committed = "handoff/rawang_rpc_*.sdc"
 built = "build/rawang_rpc/handoff/rawang_rpc_*.sdc"
 
@@ -106,10 +114,36 @@ release = true
 name = "fast_view_as_slow"
 build = "make -o build/rawang_rpc/finish.odb plant-swapped-view"
 command = "make -o build/rawang_rpc/finish.odb check-model"
-says = "check_model: FAIL"
+says = "check_model: FAIL slow: "
 needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/views/rawang_rpc_slow.lib", "build/rawang_rpc/views/rawang_rpc_typ.lib",
-    "build/rawang_rpc/views/rawang_rpc_fast.lib", "build/rawang_rpc/views/rawang_rpc_slow.spef",
-    "build/rawang_rpc/views/rawang_rpc_typ.spef", "build/rawang_rpc/views/rawang_rpc_fast.spef"]
+    "build/rawang_rpc/views/rawang_rpc_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_view.sdc",
+    "build/rawang_rpc/views/rawang_rpc_slow.spef", "build/rawang_rpc/views/rawang_rpc_typ.spef",
+    "build/rawang_rpc/views/rawang_rpc_fast.spef"]
+release = true
+
+[[fault]]
+name = "reset_arc_late"
+build = "make -o build/rawang_rpc/finish.odb plant-shifted-reset-arc"
+command = "make -o build/rawang_rpc/finish.odb check-model"
+says = "check_model: FAIL slow: rst_n"
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/views/rawang_rpc_slow.lib", "build/rawang_rpc/views/rawang_rpc_typ.lib",
+    "build/rawang_rpc/views/rawang_rpc_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_view.sdc",
+    "build/rawang_rpc/views/rawang_rpc_slow.spef", "build/rawang_rpc/views/rawang_rpc_typ.spef",
+    "build/rawang_rpc/views/rawang_rpc_fast.spef"]
+release = true
+
+[[fault]]
+name = "fast_shift_view_as_slow"
+build = "make -o build/rawang_rpc/finish.odb plant-swapped-shift-view"
+command = "make -o build/rawang_rpc/finish.odb check-model"
+says = "check_model: FAIL shift_slow: "
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/views/rawang_rpc_slow.lib", "build/rawang_rpc/views/rawang_rpc_typ.lib",
+    "build/rawang_rpc/views/rawang_rpc_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc/views/rawang_rpc_shift_view.sdc",
+    "build/rawang_rpc/views/rawang_rpc_slow.spef", "build/rawang_rpc/views/rawang_rpc_typ.spef",
+    "build/rawang_rpc/views/rawang_rpc_fast.spef"]
 release = true
 
 [[fault]]
@@ -133,5 +167,6 @@ name = "changed_port_budget"
 build = "make -o build/rawang_rpc/finish.odb plant-changed-budget"
 command = "make -o build/rawang_rpc/finish.odb check-handoff-sdc"
 says = "only in the boundary form"
-needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/integration/rawang_rpc_func.sdc", "build/rawang_rpc/integration/rawang_rpc_shift.sdc"]
+needs = ["build/rawang_rpc/finish.odb", "build/rawang_rpc/integration/rawang_rpc_func.sdc", "build/rawang_rpc/integration/rawang_rpc_shift.sdc",
+    "build/rawang_rpc/integration/rawang_rpc_shift_view.sdc", "build/rawang_rpc/views/rawang_rpc_shift_view.sdc"]
 release = true
