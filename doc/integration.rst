@@ -138,20 +138,23 @@ The text views are also kept under ``handoff/``, and sign-off checks that each e
 the one rebuilt from the checkout. The GDS, netlist and SPEF are built only, since the
 repository keeps no layout data.
 
-=========================  ==============================================  ==========================================
-view                       use at the chip                                 check
-=========================  ==============================================  ==========================================
-``rawang_rpc.gds``         the layout, SRAMs and cells merged              sign-off's DRC and LVS of the block
-``rawang_rpc.lef``         placement and routing (see below)               ``make check-lef`` against the layout
-``rawang_rpc_slow.lib``    setup, slew and capacitance (1.08 V, 125 C)     ``make check-model``, within 20 ps
-``rawang_rpc_fast.lib``    hold (1.32 V, -40 C cells, -55 C SRAMs)         ``make check-model``, within 20 ps
-``rawang_rpc_typ.lib``     power and static drop (1.2 V, 25 C)             ``make check-model``, within 20 ps
-``rawang_rpc.v``           scan-inserted netlist, no fill cells            sign-off's equivalence and gate runs
-``rawang_rpc_*.spef``      parasitics of each corner                       read back by the view of its corner
-``rawang_rpc_func.sdc``    functional constraints, ports and clocks only   ``make check-handoff-sdc``
-``rawang_rpc_shift.sdc``   shift constraints, ports and clocks only        ``make check-handoff-sdc``
-``rawang_rpc_scan.txt``    chains, crossings and shift protocol            ``make check-scan-description``
-=========================  ==============================================  ==========================================
+=============================  ============================================================  =====================================
+view                           use at the chip                                               check
+=============================  ============================================================  =====================================
+``rawang_rpc.gds``             the layout, SRAMs and cells merged                            sign-off's DRC and LVS of the block
+``rawang_rpc.lef``             placement and routing (see below)                             ``make check-lef`` against the layout
+``rawang_rpc_slow.lib``        functional STA: setup, slew, capacitance (1.08 V, 125 C)      ``make check-model``, within 20 ps
+``rawang_rpc_fast.lib``        functional STA: hold (1.32 V, -40 C cells, -55 C SRAMs)       ``make check-model``, within 20 ps
+``rawang_rpc_typ.lib``         functional STA at typical, power, static drop (1.2 V, 25 C)   ``make check-model``, within 20 ps
+``rawang_rpc_shift_slow.lib``  scan-shift STA: setup (1.08 V, 125 C)                         ``make check-model``, within 20 ps
+``rawang_rpc_shift_fast.lib``  scan-shift STA: hold (1.32 V, -40 C cells, -55 C SRAMs)       ``make check-model``, within 20 ps
+``rawang_rpc.v``               scan-inserted netlist, no fill cells                          sign-off's equivalence and gate runs
+``rawang_rpc_*.spef``          parasitics of each corner, for both modes                     read back by the views of its corner
+``rawang_rpc_func.sdc``        functional constraints, ports and clocks only                 ``make check-handoff-sdc``
+``rawang_rpc_shift.sdc``       shift constraints, ports and clocks only                      ``make check-handoff-sdc``
+``rawang_rpc_shift_view.sdc``  shift constraints with ``scan_en`` free, for the shift views  ``make check-handoff-sdc``
+``rawang_rpc_scan.txt``        chains, crossings and shift protocol                          ``make check-scan-description``
+=============================  ============================================================  =====================================
 
 The LEF abstract is a CLASS BLOCK macro of the die's size. Signal pins sit on their
 Metal2 and Metal3 shapes, and VDD and VSS are pins along each TopMetal1 strap, where
@@ -165,31 +168,64 @@ spacing around each pin, and every free stretch of a reserved track, which opens
 free tracks stay obstructed, because they are its room for ECOs.
 
 The Liberty views are written from the routed database with its extracted
-parasitics, one corner a session, from the functional constraints without driving
-cells. The slow and fast SPEF carry capacitance 12% above and below the kit's single
-RC model, as sign-off reads those corners. The views' setup and hold tables include
-the block's 5% derates and their delay tables none, so the chip derates the block's
-delays as it does any cell's, but never its timing checks. ``make check-model`` times
-each view in a small top with the block's constraints and compares every port's
-setup, hold and output figures with the block's own timing at the same corner. The
-largest differences on the layout of run full3 were 17.7 ps at the slow corner,
-10.2 ps at the typical and 6.6 ps at the fast one, each with the view the stricter
-of the two (see the hand-off record in runs).
+parasitics, one corner a session, from the mode's constraints without driving cells.
+The slow and fast SPEF carry capacitance 12% above and below the kit's single RC
+model, as sign-off reads those corners, and the shift views use the SPEF of their
+corner. The views' setup and hold tables include the block's 5% derates and their
+delay tables none, so the chip derates the block's delays as it does any cell's, but
+never its timing checks. The chip's functional STA reads the functional views with
+``rawang_rpc_func.sdc`` and its scan-shift STA reads the shift views with
+``rawang_rpc_shift_view.sdc``.
+
+Most arcs are ordinary clocked arcs, which count the block's clock insertion delay.
+The arcs of ports that the constraints bound with ``set_max_delay
+-ignore_clock_latency`` are written with ideal clocks instead, so that they hold the
+bound itself when the chip applies the same constraint:
+
+===================  ===========================  ==============================================
+port                 bound (func)                 what its arc gives
+===================  ===========================  ==============================================
+``rst_n``            4.0 ns to the synchronizer   setup to ``clk``: wire, buffers and recovery
+``cfg_rst_n``        4.0 ns to the synchronizer   setup to ``cfg_clk``: wire, buffers and recovery
+``scan_in[7:0]``     16.0 ns to the first flop    setup to the clock of the chain's first flop
+``scan_out[7:0]``    16.0 ns from the last flop   clock-to-output from the last flop's clock pin
+===================  ===========================  ==============================================
+
+No clock insertion is in these arcs, so the chip must read them only under the same
+bounds with ``-ignore_clock_latency``. For example, the slow view gives ``rst_n`` a
+setup arc of about 0.58 ns, which leaves 3.42 ns of the 4.0 ns bound for the chip's
+reset wiring.
+
+``scan_en`` and ``scan_mode`` are mode pins. The functional views have no arc for
+them, since the block's functional constraints hold both at 0 by case analysis, and
+the chip must hold them the same way in its functional STA. The shift views have no
+arc for ``scan_mode``, which the shift constraints hold at 1, and carry ``scan_en``'s
+setup and hold at every scan flop and clock gate. At the fast corner that hold needs
+``scan_en`` to change no earlier than 0.93 ns after the ``clk`` edge at the block's pin,
+which is about 0.35 ns later than the shift budget's earliest arrival, so the tester
+should change ``scan_en`` with the clocks stopped or allow that margin.
+
+``make check-model`` times each view in a small top with the constraints that it is
+read with and compares every port's setup, hold and output figure, bounded ones
+included, with the block's own timing at the same corner and in the same mode. It
+fails on a figure that stands on one side only, and on a pin with neither an arc nor
+a bound, except the mode pins above and six inputs that nothing reads
+(``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``, ``cfg_wdata[31:30]``). On the layout of run
+full3 the largest differences were 2.1 ps (slow), 1.3 ps (typical) and 1.1 ps (fast)
+over 562 figures each, and 4.4 ps (shift slow) and 2.6 ps (shift fast) over 584 (see
+the record of the timing views in runs).
 
 Known limits
 ------------
 
-- The views hold no timing of ``rst_n``, ``cfg_rst_n``, ``scan_in`` and ``scan_out``
-  against their path-delay bounds, and no shift-mode view is written. The chip keeps its
-  own bounds on those pins and times shift from the netlist and SPEF.
 - The views' clock-insertion tables are empty, so the block's clock latency comes into
   the chip's timing through the views' arcs only, not as a latency figure.
-- Capture after a scan shift is not timed, because both modes hold ``scan_en`` and
-  ``scan_mode`` constant. The shift constraints guarantee ``scan_out`` from 24 ns into
+- Sign-off does not time capture after a scan shift, because both modes hold
+  ``scan_en`` and ``scan_mode`` constant. The shift views leave ``scan_en`` free, so
+  their arcs cover the functional ports at 25 MHz as well as the scan ports. The shift constraints guarantee ``scan_out`` from 24 ns into
   the 40 ns cycle.
 - The netlist has no supply pins.
 - No chip-level router has been run against the LEF abstract.
-- The slow view comes within 2.3 ps of the model check's 20 ps bar.
 - The block holds 45,100 cells at synthesis, two lanes, so one point takes 156
   cycles of ``clk`` at the sustained rate.
 - The block's setup slack at the slow corner is +0.942 ns and its hold slack at the fast

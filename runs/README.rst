@@ -97,3 +97,11 @@ otherwise. Area is standard-cell area without fill.
      - 0 (global route)
      - 0
      - 764,440
+   * - :doc:`views`
+     - the layout of full3 with the views of release 1.1
+     - timing views in both modes and the model check
+     - not rerun
+     - not rerun
+     - n/a
+     - n/a
+     - 764,440

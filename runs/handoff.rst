@@ -47,3 +47,7 @@ Each check has a failing case (``make check-lef-case``, ``check-scan-description
 configuration.
 
 Not run: no chip-level router or timer has read these views.
+
+The views of release 1.1 replace these: they carry the bounds of the resets and scan
+ports, add shift views, and the model check compares every figure (see the record of
+the timing views).

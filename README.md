@@ -46,7 +46,7 @@ the make targets named.
 | SRAM clock pins early (DR-12) | about 0.6 ns before the register mean | 0.557 to 0.589 ns | `make macro-clock` |
 | cells | 45,100 at two lanes (first synthesis; the requirements estimated 32,000) | 45,100 at synthesis, 50,975 placed | full3 |
 | power (workload, typical corner) | not specified | 33.6 mW | full3 |
-| hand-off timing views | within 20 ps of the block at each port | 17.7 ps (slow), 10.2 ps (typical), 6.6 ps (fast) | `make check-model` |
+| hand-off timing views | within 20 ps of the block at each port, bounds included | func 2.1 ps (slow), 1.3 ps (typical), 1.1 ps (fast); shift 4.4 ps (slow), 2.6 ps (fast) | `make check-model` |
 
 ## Status
 
@@ -79,9 +79,11 @@ Open, and listed here because no check fails on them:
   example the AXI4-Lite access address in `config_slave`). The register keeps its
   value in that case. Sign-off's own equivalence and RTL checks pass without that
   allowance.
-- The timing views carry no bound of `rst_n`, `cfg_rst_n`, `scan_in` and `scan_out`,
-  no shift-mode view is written, and the slow view comes within 2.3 ps of the model
-  check's 20 ps bar ([runs/handoff.rst](runs/handoff.rst)).
+- The timing views of release 1.1 carry the bounds of `rst_n`, `cfg_rst_n`, `scan_in`
+  and `scan_out` and add shift views at the slow and fast corners
+  ([runs/views.rst](runs/views.rst)). In shift, `scan_en` must change at least 0.93 ns
+  after the `clk` edge at the block's pin for hold at the fast corner, later than the
+  shift budget's earliest arrival; sign-off holds `scan_en` at 1 and does not see it.
 - The scan-inserted netlist, GDS and SPEF are built by `make handoff` and not kept in
   the repository, which keeps no layout data; `handoff/MANIFEST` gives their sums.
 - No chip-level router or timer has read the hand-off views.
@@ -113,7 +115,7 @@ the unit proofs, the IHP SG13G2 kit in `$PDK_ROOT`, and the installed sign-off c
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan swap, placement and scan stitch |
 | `make finish gds` | clock trees, routing, finishing and the merged GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, both SDCs and the scan description, with their MANIFEST |
+| `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, the SDCs and the scan description, with their MANIFEST |
 | `make handoff-update` | copies the text views and MANIFEST into `handoff/` |
 | `make signoff` | the whole sign-off, then the project's own checks |
 | `make ci` | the checks of every landing |
