@@ -138,6 +138,17 @@ The text views are also kept under ``handoff/``, and sign-off checks that each e
 the one rebuilt from the checkout. The GDS, netlist and SPEF are built only, since the
 repository keeps no layout data.
 
+The GDS is written with zero dates in its library and structure records and with
+``rawang_rpc`` as its library name, so the same layout always gives the same bytes.
+To check a delivered GDS against the sources, build it from the commit that
+``MANIFEST`` names and compare sums::
+
+    git checkout COMMIT
+    make gds
+    sha256sum build/rawang_rpc/final.gds    # equals the rawang_rpc.gds line of handoff/MANIFEST
+
+The netlist, the SPEF and every text view rebuild to their sums in the same way.
+
 =============================  ============================================================  =====================================
 view                           use at the chip                                               check
 =============================  ============================================================  =====================================

@@ -454,10 +454,14 @@ A script in the flow applies three rules to the installed kit at run time, and t
 only tighten it. Cells with five or more signal pins get one site of padding on each
 side from the first global placement on. Every fourth Metal4 and Metal5 track carries
 a routing blockage across the core, so that no block wiring uses it. The clock trunk
-gets the double-spacing rule and a Metal4 to Metal5 layer range. A check of the routed
-database reports trunk wiring below Metal4, lost padding, block signal wiring on
-reserved tracks, and block metal of any net (supply included) on a reserved track or
-within spacing of it outside the SRAM footprints, and must report zero of each.
+gets the double-spacing rule and a Metal4 to Metal5 layer range. The detailed router
+keeps that rule's spacing only to routed nets, so while it runs, supply metal on
+Metal4 and Metal5 inside a trunk's global-route guides is blocked one spacing wider.
+A check of the routed database reports trunk wiring below Metal4, lost padding, block
+signal wiring on reserved tracks, block metal of any net (supply included) on a
+reserved track or within spacing of it outside the SRAM footprints, and any metal
+beside a trunk wire on Metal4 or Metal5 nearer than twice the layer's spacing
+(0.42 um). It must report zero of each.
 
 Verification
 ------------
