@@ -30,7 +30,7 @@ PLACE_STAGES := place
 ROUTE_STAGES := cts route finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case
@@ -463,3 +463,77 @@ scan-sim-case: $(D)/finish.odb
 
 unit-cases:
 	@sh tests/unit/run.sh cases
+
+# Functional ECO
+# The frozen sources are copied, the patches in eco/ applied to the copy, and the copy synthesized as the frozen
+# design was. The functional patch between the two netlists is then applied by flow/eco.tcl to the released
+# routed database, which stays as make builds it.
+ECO := $(BUILD)/$(TOP)_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests doc constraints design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SDC := $(ECO_SRC)/$(SDC)
+ECO_SDC_SHIFT := $(ECO_SRC)/$(SDC_SHIFT)
+
+.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-gds eco-checks eco-equiv eco-scan-sim eco-reset-xcheck \
+    eco-check-rules eco-lef eco-check-lef eco-signoff
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO)/source.inputs: FORCE
+	$(call stamp,$(call hashes,$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_PATCHES)))
+
+$(ECO_SRC)/design.json: $(ECO)/source.inputs
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	        || { echo "eco: $$patch does not apply to the frozen sources"; rm -f $@; exit 1; }; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejected hunks"; rm -f $@; exit 1; fi
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	$(call stamp,(cd $(ECO_SRC) && $(call hashes,$(RTL) $(SDC))); $(call hashes,$(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.inputs
+	@rm -rf $(ECO)/synth
+	@mkdir -p $(ECO)/synth
+	@echo "synthesis of the patched $(TOP)"
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_SDC) SYNTH_OUT=$(ECO)/synth SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(LANES) \
+	    $(SYNTH_RUN) > $(ECO)/synth.log 2>&1 || { tail -30 $(ECO)/synth.log; exit 1; }
+	@cat $(ECO)/synth/summary.txt
+
+# The patch: new and changed registers with the gates behind them, matched to the routed netlist
+ECO_PREFIX := eco1_
+ECO_LIBERTY := $(SLOW_LIBS)
+
+eco-patch: $(ECO)/patch.txt
+
+$(ECO)/patch.txt: $(ECO)/synth/$(TOP).v $(D)/synth/$(TOP).v $(D)/finish.odb scripts/eco_patch.py
+	@mkdir -p $(ECO)/logs
+	@python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --frozen $(D)/synth/$(TOP).v --patched $(ECO)/synth/$(TOP).v \
+	    --routed $(D)/finish.v --prefix $(ECO_PREFIX) --patch $@.new --report $(ECO)/patch_report.txt --work $(ECO)/sweep \
+	    > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v '^eco_patch: changed pins' $(ECO)/logs/patch.log
+
+# the patch applied to the released routed database by flow/eco.tcl
+eco-layout: $(ECO)/eco.odb
+
+$(ECO)/eco.inputs: $(ECO)/patch.txt $(D)/finish.odb FORCE
+	$(call stamp,$(call hashes,flow/eco.tcl $(FLOW_HELPERS) $(ECO_SDC) $(ECO_SDC_SHIFT) $(D)/finish.odb $(ECO)/patch.txt); echo '$(PNR) $(ECO_PREFIX)'; $(PNR_VERSION))
+
+$(ECO)/eco.odb: $(ECO)/eco.inputs
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "ECO on $(D)/finish.odb"
+	@FLOW_SDC=$(ECO_SDC) FLOW_SDC_SHIFT=$(ECO_SDC_SHIFT) FLOW_IN=$(D)/finish.odb FLOW_OUT=$@ FLOW_REPORTS=$(ECO)/reports \
+	    ECO_PATCH=$(ECO)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
+	    $(PNR) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; rm -f $@; exit 1; }
+	@test -s $@ && test -s $(ECO)/eco.def || { echo "flow/eco.tcl wrote no $@ and DEF"; rm -f $@; exit 1; }
+	@cat $(ECO)/reports/eco.txt
