@@ -495,6 +495,7 @@ $(ECO_SRC)/design.json: $(ECO)/source.inputs
 	        || { echo "eco: $$patch does not apply to the frozen sources"; rm -f $@; exit 1; }; \
 	done
 	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejected hunks"; rm -f $@; exit 1; fi
+	@python3 scripts/eco_design.py $(ECO_SRC) $(ECO)/design.json
 
 eco-synth: $(ECO)/synth/$(TOP).v
 
@@ -537,3 +538,72 @@ $(ECO)/eco.odb: $(ECO)/eco.inputs
 	    $(PNR) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; rm -f $@; exit 1; }
 	@test -s $@ && test -s $(ECO)/eco.def || { echo "flow/eco.tcl wrote no $@ and DEF"; rm -f $@; exit 1; }
 	@cat $(ECO)/reports/eco.txt
+
+eco-gds: $(ECO)/eco.gds
+
+$(ECO)/eco.gds: $(ECO)/eco.odb scripts/merge_gds.py
+	@echo "GDS of the ECO"
+	@klayout -b -r scripts/merge_gds.py -rd design=$(ECO)/eco.def -rd output=$@ -rd layer_map=$(KIT_LAYER_MAP) \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(ECO)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^merge_gds:' $(ECO)/logs/gds.log
+
+# The project's own checks on the ECO, with the frozen targets' scripts and their failing cases
+ECO_CHECKS := eco-equiv eco-scan-sim eco-reset-xcheck eco-check-rules eco-check-lef
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ECO checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco: eco-gds
+	@$(MAKE) --no-print-directory eco-checks
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco-equiv: $(ECO)/equiv/passed
+
+$(ECO)/equiv.inputs: $(ECO)/eco.odb FORCE
+	$(call stamp,$(call hashes,$(ECO_RTL) $(ECO)/eco.v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
+
+$(ECO)/equiv/passed: $(ECO)/equiv.inputs
+	@rm -rf $(ECO)/equiv
+	@mkdir -p $(ECO)/equiv/in
+	@$(call EQUIV_REFERENCE,$(ECO)/equiv/in,$(ECO_RTL)) > $(ECO)/equiv/reference.log 2>&1 || { tail -20 $(ECO)/equiv/reference.log; exit 1; }
+	@$(call EQUIV_NETLIST,$(ECO)/eco.v,$(ECO)/equiv/in/net.v)
+	@cp -r $(ECO)/synth/stages $(ECO)/equiv/in/stages
+	@$(call EQUIV_JOB_FILE,$(ECO)/equiv)
+	@$(call EQUIV_RUN,$(ECO)/equiv)
+	@touch $@
+
+# scan shift through every chain of the ECO's routed netlist
+eco-scan-sim: $(ECO)/eco.odb
+	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(ECO)/eco.v $(ECO)/scan_sim
+
+# four-state reset check of the patched RTL
+eco-reset-xcheck: $(ECO_SRC)/design.json
+	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(ECO)/reset_xcheck $(ECO_SRC)/rtl
+
+# manufacturability rules on the ECO's routed database
+eco-check-rules: $(ECO)/eco.odb
+	@FLOW_IN=$< $(PNR) scripts/check_rules.tcl > $(ECO)/logs/check_rules.log 2>&1; status=$$?; \
+	grep '^check_rules:' $(ECO)/logs/check_rules.log || tail -20 $(ECO)/logs/check_rules.log; exit $$status
+
+# LEF abstract of the ECO's database and its check
+eco-lef: $(ECO)/lef/$(TOP).lef
+
+$(ECO)/lef/$(TOP).lef: $(ECO)/eco.odb scripts/write_lef.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@FLOW_IN=$< FLOW_LEF=$@ $(PNR) scripts/write_lef.tcl > $(ECO)/logs/write_lef.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/write_lef.log; rm -f $@; exit 1; }
+	@grep '^write_lef: [^ ]' $(ECO)/logs/write_lef.log
+
+eco-check-lef: $(ECO)/lef/$(TOP).lef
+	@FLOW_IN=$(ECO)/eco.odb FLOW_LEF=$< $(PNR) scripts/check_lef.tcl > $(ECO)/logs/check_lef.log 2>&1; status=$$?; \
+	grep '^check_lef:' $(ECO)/logs/check_lef.log || tail -20 $(ECO)/logs/check_lef.log; exit $$status
+
+eco-signoff: eco-gds
+	signoff run signoff/rawang_rpc_eco.toml

@@ -63,7 +63,26 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+set start_place [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
 eco_say "[dict size $start_status] cells in the routed database"
+
+# Wires of the clock trunk, to be compared with the final ones: every clock net above the leaves
+proc trunk_wires {} {
+    set wires [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule} continue
+        set wire [$net getWire]
+        dict set wires [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+    }
+    return $wires
+}
+set start_trunk [trunk_wires]
 
 # fill out
 remove_fillers
@@ -210,56 +229,72 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
 eco_say "scan swap: [llength $new_flops] new flops"
 
 # first places
-# Each new cell starts at the mean of the placed pins on its nets. Cells that reach only other new
-# cells follow once those have a place.
-proc pin_mean {inst placed} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
+# New cells are drawn to the cells that they exchange data with: each starts at the mean of its placed
+# neighbours and then moves, round by round, to the mean of all its neighbours, new ones included. Clock,
+# reset, scan and other nets of many pins pull on nothing, since their far ends say nothing of the logic.
+set pull_pin_limit 16
+set new_names [dict create]
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+set anchors [dict create]
+set neighbours [dict create]
+foreach inst $new_insts {
+    set name [$inst getName]
+    set fixed {}
+    set moving {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
-        if {[llength [$net getITerms]] > 40} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isClocked]} continue
+        if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] ni {D Q}} continue
+        if {[llength [$net getITerms]] > $pull_pin_limit || [llength [$net getBTerms]] > 0} continue
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
-            if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} continue
-            lassign [dict get $placed [$other_inst getName]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            if {$other_inst eq $inst} continue
+            if {[dict exists $new_names [$other_inst getName]]} {
+                lappend moving [$other_inst getName]
+            } elseif {[$other_inst isPlaced]} {
+                lappend fixed [centre $other_inst]
+            }
         }
     }
-    if {$count == 0} { return {} }
-    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    dict set anchors $name $fixed
+    dict set neighbours $name $moving
 }
 
-set placed [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} { dict set placed [$inst getName] [centre $inst] }
+proc mean_point {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
-set waiting $new_insts
-for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
-    set next {}
-    set found {}
-    foreach inst $waiting {
-        set point [pin_mean $inst $placed]
-        if {$point eq ""} {
-            lappend next $inst
-        } else {
-            lappend found $inst $point
+
+set all_anchors [concat {*}[dict values $anchors]]
+if {[llength $all_anchors] == 0} { error "eco: the new cells exchange data with no placed cell" }
+set middle [mean_point $all_anchors]
+set position [dict create]
+foreach inst $new_insts {
+    set fixed [dict get $anchors [$inst getName]]
+    dict set position [$inst getName] [expr {[llength $fixed] ? [mean_point $fixed] : $middle}]
+}
+for {set round 0} {$round < 50} {incr round} {
+    set next [dict create]
+    foreach inst $new_insts {
+        set name [$inst getName]
+        set points [dict get $anchors $name]
+        foreach other [dict get $neighbours $name] {
+            lappend points [dict get $position $other]
         }
+        dict set next $name [expr {[llength $points] ? [mean_point $points] : [dict get $position $name]}]
     }
-    foreach {inst point} $found {
-        dict set placed [$inst getName] $point
-    }
-    set waiting $next
-}
-if {[llength $waiting] > 0} {
-    error "eco: [llength $waiting] new cells reach no placed cell, such as [[lindex $waiting 0] getName]"
+    set position $next
 }
 foreach inst $new_insts {
-    lassign [dict get $placed [$inst getName]] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation [expr {round($x) - [[$inst getMaster] getWidth] / 2}] [expr {round($y) - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
 
@@ -286,6 +321,9 @@ legalize "placement"
 # A new flop hangs on the nearest leaf of its clock that has fewer than max_fanout loads. A leaf net
 # is one that a buffer of the tree drives and that reaches register clock pins.
 proc same_signal_nets {net} {
+    global signal_family
+    set name [$net getName]
+    if {[info exists signal_family($name)]} { return $signal_family($name) }
     set family [list $net]
     set front [list [list $net 0]]
     while {[llength $front] > 0} {
@@ -308,19 +346,33 @@ proc same_signal_nets {net} {
             lappend front [list $output $polarity]
         }
     }
+    set signal_family($name) $family
     return $family
 }
 
-proc nearest_pin {net point} {
-    set best -1
-    foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isPlaced]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
-        set gap [distance $point [list $x $y]]
-        if {$best < 0 || $gap < $best} { set best $gap }
+# Distance from a point to the box of a net's placed pins, kept for each net
+proc net_gap {net point} {
+    global net_box
+    set name [$net getName]
+    if {![info exists net_box($name)]} {
+        set box {}
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isPlaced]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            }
+        }
+        set net_box($name) $box
     }
-    return $best
+    if {$net_box($name) eq ""} { return -1 }
+    lassign $net_box($name) x0 y0 x1 y1
+    lassign $point x y
+    return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
 }
 
 proc register_clock_sinks {net} {
@@ -342,7 +394,7 @@ proc rehang {iterm candidates} {
         set loads [input_count $net]
         if {$net ne [$iterm getNet] && $loads >= $max_fanout} continue
         if {$net eq [$iterm getNet] && $loads > $max_fanout} continue
-        set gap [nearest_pin $net $point]
+        set gap [net_gap $net $point]
         if {$gap < 0} continue
         if {$best eq "" || $gap < $best_gap} {
             set best $net
@@ -371,19 +423,35 @@ set clock_leaves [lmap net [same_signal_nets $clock_port_net] {
     if {[register_clock_sinks $net] == 0 || [$net getBTerms] ne "" || [reaches_macro $net]} continue
     set net
 }]
+# The flop nearest to a leaf with room is hung first, and so on until every new flop has a leaf.
 foreach flop $new_flops {
-    set clock_pin [$flop findITerm CLK]
-    if {[$clock_pin getNet] ne $clock_port_net} {
+    if {[[$flop findITerm CLK] getNet] ne $clock_port_net} {
         error "eco: new flop [$flop getName] is not clocked by clk"
     }
-    set taken [rehang $clock_pin $clock_leaves]
-    if {$taken eq "" || [lindex $taken 0] eq $clock_port_net} {
-        error "eco: no clk leaf has room for [$flop getName]"
+}
+set waiting $new_flops
+while {[llength $waiting] > 0} {
+    set best ""
+    foreach flop $waiting {
+        set point [centre $flop]
+        foreach net $clock_leaves {
+            if {[input_count $net] >= $max_fanout} continue
+            set gap [net_gap $net $point]
+            if {$gap >= 0 && ($best eq "" || $gap < [lindex $best 0])} { set best [list $gap $flop $net] }
+        }
     }
-    lassign $taken net gap
-    set driver [driver_of $net]
-    eco_say [format "clock: %s on leaf %s of %s, %d loads, nearest sink %.1f um" [$flop getName] [$net getName] \
-        [[$driver getInst] getName] [input_count $net] $gap]
+    if {$best eq ""} { error "eco: no clk leaf has room for [llength $waiting] new flops" }
+    lassign $best gap flop net
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    dict set touched [$net getName] 1
+    set waiting [lsearch -all -inline -not -exact $waiting $flop]
+    eco_say [format "clock: %s on leaf %s of %s, now %d loads, %.1f um from its pins" [$flop getName] [$net getName] \
+        [[[driver_of $net] getInst] getName] [input_count $net] [expr {double($gap) / $dbu}]]
+}
+if {[input_count $clock_port_net] > 2} {
+    error "eco: the clk port net drives [input_count $clock_port_net] pins"
 }
 
 # other inputs of the new cells
@@ -404,8 +472,8 @@ foreach inst $new_insts {
 eco_say "inputs: $rehung pins moved to a nearer copy of their signal"
 
 # scan chains
-# Chains are followed from their scan_in ports through scan data pins, lockup latches and the buffers on
-# the links. A new flop goes into the clk segment of a chain, between two flops or after the port, where
+# Chains are followed from their scan_in ports through scan data pins, lockup latches and the buffers,
+# inverters and delay cells on the links. A new flop goes into the clk segment of a chain, between two flops or after the port, where
 # it adds the least wire. Chains get new flops so that their lengths stay within one of each other.
 set scan_first_stage_patterns {{reset_sync\.stage_1\y} {_sync\\?\[0\\?\]}}
 
@@ -426,7 +494,7 @@ proc scan_successor {net} {
                 lappend found [list flop $iterm]
             } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
                 lappend found [list latch $iterm]
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master_name]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master_name]} {
                 set output [output_net $inst]
                 if {$output ne "NULL"} { lappend front $output }
             }
@@ -560,8 +628,9 @@ if {$spread > 1} { error "eco: chain lengths spread by $spread" }
 write_db $checkpoints.patched.odb
 
 # repair of the changed nets
-# Every other net and every start cell is held by dont_touch, so that slew, capacitance, fanout and hold
-# are repaired on the patch alone. The hold margin is route.tcl's.
+# Start cells stay locked, since hold repair would otherwise shift neighbours to make room.
+# Every other net and every start cell is held by dont_touch, so that slew, capacitance, fanout, setup
+# and hold are repaired on the patch alone. The hold margin is route.tcl's.
 set held_nets {}
 foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
@@ -574,11 +643,61 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     lappend held_insts $inst
 }
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 estimate_parasitics -placement
 report_stage_timing eco "patched, placement estimate"
 repair_design
+repair_timing -setup -skip_cell_moves -skip_placing_again
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair leaves a few data pins of the patch short of the margin (RSZ-0064), and extraction finds
+# others that the estimate passed. Each gets a delay cell of its own while its setup slack stays well above
+# what the cell costs. Returns the number of cells added, with the parasitics as they stand.
+set delay_cell sg13g2_dlygate4sd3_1
+set setup_reserve 1.0
+set delay_cells 0
+set delay_cell_names {}
+set patch_pins [dict create]
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        dict set patch_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+    }
+}
+proc pad_hold {} {
+    global patch_pins hold_margin setup_reserve delay_cell delay_cells eco_prefix touched
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set short [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $scenes -slack_max $hold_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [$path endpoint]
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {![dict exists $patch_pins $name] || [dict exists $short $name]} continue
+        set late [find_timing_paths -path_delay max -scenes $scenes -to $pin -group_path_count 1]
+        # Path slacks come in seconds.
+        if {[llength $late] == 0 || [[lindex $late 0] slack] > $setup_reserve * 1e-9} { dict set short $name $pin }
+    }
+    dict for {name pin} $short {
+        incr delay_cells
+        set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -buffer_name ${eco_prefix}hold_delay_$delay_cells -net_name ${eco_prefix}hold_delay_$delay_cells]
+        foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+        lappend ::delay_cell_names [[sta::sta_to_db_inst $cell] getName]
+    }
+    return [dict size $short]
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {[pad_hold] == 0} break
+}
+eco_say "repair: $delay_cells delay cells for hold on the patch's data pins, placement estimate"
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $held_insts { $inst setDoNotTouch 0 }
 
@@ -599,22 +718,49 @@ report_stage_timing eco "repaired, placement estimate"
 
 # routing of the touched nets
 global_route -end_incremental
+# The incremental route takes the detailed wires off most nets whose pins changed, and the rest go here.
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
 }
-eco_say "routing: [dict size $touched] nets touched, $rerouted of them with wires taken off"
+eco_say "routing: $rerouted nets to route"
 write_db $checkpoints.global.odb
 
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/drc_route.rpt -verbose 1
 eco_say "routing: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+# hold on extracted wires, padded and routed again where the patch's pins fall short
+for {set round 0} {$round < 2} {incr round} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+    report_stage_timing eco "routed, extracted"
+    set before $delay_cells
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    set added [pad_hold]
+    legalize "hold on extracted wires, $added delay cells"
+    global_route -end_incremental
+    if {$added == 0} break
+    foreach name [lrange $delay_cell_names $before end] {
+        set cell [$block findInst $name]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/drc_route.rpt -verbose 1
+    eco_say "routing: [drt::detailed_route_num_drvs] violations after routing the delay cells"
+}
+# Extraction drops the router's patches, which one more pass of the router puts back.
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/drc_route.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 eco_say "routing: [check_wiring] wiring faults"
 
@@ -646,6 +792,20 @@ set markers [open $reports/drc.rpt]
 set violations [regexp -all -line {^violation type} [read $markers]]
 close $markers
 eco_say "final: $violations violations, [check_wiring] wiring faults"
+
+# start cells and clock trunk against the start
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_place $name]} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} { lappend moved $name }
+}
+set changed_trunk {}
+dict for {name wire} [trunk_wires] {
+    if {![dict exists $start_trunk $name] || [dict get $start_trunk $name] ne $wire} { lappend changed_trunk $name }
+}
+eco_say "final: [llength $moved] start cells moved, [llength $changed_trunk] of [dict size $start_trunk] clock trunk nets rewired"
+if {[llength $moved] > 0} { error "eco: start cells moved, such as [lrange $moved 0 4]" }
 
 set final $::env(FLOW_OUT)
 write_stage $final
