@@ -330,7 +330,7 @@ proc same_signal_nets {net} {
         set front [lassign $front entry]
         lassign $entry current inverted
         foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || ![dict exists $::start_status [[$iterm getInst] getName]]} continue
             set master_name [[[$iterm getInst] getMaster] getName]
             if {[regexp {^sg13g2_buf_} $master_name]} {
                 set flip 0
@@ -384,7 +384,8 @@ proc register_clock_sinks {net} {
 }
 
 # Moves an input pin of a new cell to the net of the same signal, its own or one behind buffers and
-# inverter pairs, that is nearest and has room. Returns the net taken.
+# inverter pairs of the start, that is nearest and has room. Returns the net taken. New cells are never
+# passed through, since a cell could then be moved behind its own output.
 proc rehang {iterm candidates} {
     global max_fanout touched dbu
     set point [centre [$iterm getInst]]
@@ -419,10 +420,29 @@ proc reaches_macro {net} {
     }
     return 0
 }
+# Leaves are taken only where their registers' clock arrives within leaf_window of the mean register
+# arrival at the slow corner, because the new flops take rs_tready and sign-off holds port registers to
+# 0.5 ns of that mean.
+set leaf_window 0.2
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![$iterm isClocked] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+        if {[regexp {\(\S+ \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2.0}] }
+    }
+    return ""
+}
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+set register_mean [mean_clock_arrival clk slow]
 set clock_leaves [lmap net [same_signal_nets $clock_port_net] {
     if {[register_clock_sinks $net] == 0 || [$net getBTerms] ne "" || [reaches_macro $net]} continue
+    set arrival [leaf_arrival $net]
+    if {$arrival eq "" || abs($arrival - $register_mean) > $leaf_window} continue
     set net
 }]
+eco_say [format "clock: %d leaves of clk within %.2f ns of the mean register arrival %.3f ns (slow)" \
+    [llength $clock_leaves] $leaf_window $register_mean]
 # The flop nearest to a leaf with room is hung first, and so on until every new flop has a leaf.
 foreach flop $new_flops {
     if {[[$flop findITerm CLK] getNet] ne $clock_port_net} {

@@ -24,16 +24,16 @@ synth = "build/rawang_rpc_eco/synth/rawang_rpc.v"
 def = "build/rawang_rpc_eco/eco.def"
 gds = "build/rawang_rpc_eco/eco.gds"
 
-# The release's routed database is the start. Only the patch's own cells may differ from it: the cells that
-# flow/eco.tcl adds (named eco1_*), the sixteen RESULTS flops, which keep their register names and join the
-# clock tree's leaves, and the routed cells that the patch leaves unread, which are removed (the remove lines
-# of build/rawang_rpc_eco/patch.txt).
+# The release's routed database is the start. Cells that flow/eco.tcl adds (named eco1_*) are no change to the
+# kept items. The exceptions are the sixteen RESULTS flops, which keep their register names and join leaves of
+# the clock tree, and the routed cells that the patch leaves unread and removes (the remove lines of
+# build/rawang_rpc_eco/patch.txt).
 [frozen]
 start = "build/rawang_rpc/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 1 adds the RESULTS register and its read path, and takes out the read logic that it replaces"
 except = [
-    "eco1_*", "u_config_registers.result_count*",
+    "u_config_registers.result_count*",
     "fanout9169", "fanout9183", "fanout9233", "rebuffer4620", "rebuffer4625", "rebuffer4626", "rebuffer4637",
     "rebuffer4658", "rebuffer4671", "rebuffer4677", "rebuffer4678", "rebuffer4679", "rebuffer5010", "rebuffer5020",
     "rebuffer5997", "rebuffer6103", "rebuffer6764", "rebuffer6765", "rebuffer6787", "rebuffer7328", "_41141_",
