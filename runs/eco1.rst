@@ -90,6 +90,23 @@ The worst setup path now runs through the copied read mux into ``access_rdata[9]
 patch drives 82 fF with a 2.1 ns slew, because that flop stands far from the free sites that the mux
 cells found. It meets the clock, but the margin fell from 0.94 to 0.19 ns.
 
+Full sign-off
+-------------
+
+``signoff run signoff/rawang_rpc_eco.toml --record`` (run ``so_eco_full``) ended in SIGNOFF FAIL, with
+25 checks passed, among them frozen, equiv, rtl, structure, crossings, slack, clocks, electrical,
+routing, antenna, grid, ir, lvs and drc (0 markers, 1,210 s). What failed:
+
+::
+
+    FAIL  bench        fail run/test=slverr: read 0x00c: response 0, expected 2
+    FAIL  gatesim      fail synth/test=slverr, final/test=slverr (the same error)
+    ERROR coverage, mutants: run test=slverr does not pass
+    FAIL  goals        fail nets_rerouted: 1983 (at most 1500)
+
+The first three come from the frozen testbench, which treats 0x00C as unmapped. The run's figures are
+in ``runs/signoff.csv`` under ``rawang_rpc_eco``.
+
 Own checks
 ----------
 
