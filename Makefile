@@ -30,7 +30,7 @@ PLACE_STAGES := place
 ROUTE_STAGES := cts route finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case
@@ -513,3 +513,147 @@ scan-sim-case: $(D)/finish.odb
 
 unit-cases:
 	@sh tests/unit/run.sh cases
+
+# Functional ECO
+# The frozen sources are copied, the patches in eco/ applied to the copy, and the copy synthesized as the frozen
+# design was. The functional patch between the two netlists is then applied by flow/eco.tcl to the released
+# routed database, which stays as make builds it.
+ECO := $(BUILD)/$(TOP)_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests doc constraints design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SDC := $(ECO_SRC)/$(SDC)
+ECO_SDC_SHIFT := $(ECO_SRC)/$(SDC_SHIFT)
+
+.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-gds eco-checks eco-equiv eco-scan-sim eco-reset-xcheck \
+    eco-check-rules eco-lef eco-check-lef eco-signoff
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO)/source.inputs: FORCE
+	$(call stamp,$(call hashes,$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_PATCHES)))
+
+$(ECO_SRC)/design.json: $(ECO)/source.inputs
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	        || { echo "eco: $$patch does not apply to the frozen sources"; rm -f $@; exit 1; }; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejected hunks"; rm -f $@; exit 1; fi
+	@python3 scripts/eco_design.py $(ECO_SRC) $(ECO)/design.json
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	$(call stamp,(cd $(ECO_SRC) && $(call hashes,$(RTL) $(SDC))); $(call hashes,$(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.inputs
+	@rm -rf $(ECO)/synth
+	@mkdir -p $(ECO)/synth
+	@echo "synthesis of the patched $(TOP)"
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_SDC) SYNTH_OUT=$(ECO)/synth SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(LANES) \
+	    $(SYNTH_RUN) > $(ECO)/synth.log 2>&1 || { tail -30 $(ECO)/synth.log; exit 1; }
+	@cat $(ECO)/synth/summary.txt
+
+# The patch: new and changed registers with the gates behind them, matched to the routed netlist
+ECO_PREFIX := eco1_
+ECO_LIBERTY := $(SLOW_LIBS)
+
+eco-patch: $(ECO)/patch.txt
+
+$(ECO)/patch.txt: $(ECO)/synth/$(TOP).v $(D)/synth/$(TOP).v $(D)/finish.odb scripts/eco_patch.py
+	@mkdir -p $(ECO)/logs
+	@python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --frozen $(D)/synth/$(TOP).v --patched $(ECO)/synth/$(TOP).v \
+	    --routed $(D)/finish.v --prefix $(ECO_PREFIX) --patch $@.new --report $(ECO)/patch_report.txt --work $(ECO)/sweep \
+	    > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v '^eco_patch: changed pins' $(ECO)/logs/patch.log
+
+# the patch applied to the released routed database by flow/eco.tcl
+eco-layout: $(ECO)/eco.odb
+
+$(ECO)/eco.inputs: $(ECO)/patch.txt $(D)/finish.odb FORCE
+	$(call stamp,$(call hashes,flow/eco.tcl $(FLOW_HELPERS) $(ECO_SDC) $(ECO_SDC_SHIFT) $(D)/finish.odb $(ECO)/patch.txt); echo '$(PNR) $(ECO_PREFIX)'; $(PNR_VERSION))
+
+$(ECO)/eco.odb: $(ECO)/eco.inputs
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "ECO on $(D)/finish.odb"
+	@FLOW_SDC=$(ECO_SDC) FLOW_SDC_SHIFT=$(ECO_SDC_SHIFT) FLOW_IN=$(D)/finish.odb FLOW_OUT=$@ FLOW_REPORTS=$(ECO)/reports \
+	    ECO_PATCH=$(ECO)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
+	    $(PNR) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; rm -f $@; exit 1; }
+	@test -s $@ && test -s $(ECO)/eco.def || { echo "flow/eco.tcl wrote no $@ and DEF"; rm -f $@; exit 1; }
+	@cat $(ECO)/reports/eco.txt
+
+eco-gds: $(ECO)/eco.gds
+
+$(ECO)/eco.gds: $(ECO)/eco.odb scripts/merge_gds.py
+	@echo "GDS of the ECO"
+	@klayout -b -r scripts/merge_gds.py -rd design=$(ECO)/eco.def -rd output=$@ -rd layer_map=$(KIT_LAYER_MAP) \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(ECO)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^merge_gds:' $(ECO)/logs/gds.log
+
+# The project's own checks on the ECO, with the frozen targets' scripts and their failing cases
+ECO_CHECKS := eco-equiv eco-scan-sim eco-reset-xcheck eco-check-rules eco-check-lef
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ECO checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco: eco-gds
+	@$(MAKE) --no-print-directory eco-checks
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco-equiv: $(ECO)/equiv/passed
+
+$(ECO)/equiv.inputs: $(ECO)/eco.odb FORCE
+	$(call stamp,$(call hashes,$(ECO_RTL) $(ECO)/eco.v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
+
+$(ECO)/equiv/passed: $(ECO)/equiv.inputs
+	@rm -rf $(ECO)/equiv
+	@mkdir -p $(ECO)/equiv/in
+	@$(call EQUIV_REFERENCE,$(ECO)/equiv/in,$(ECO_RTL)) > $(ECO)/equiv/reference.log 2>&1 || { tail -20 $(ECO)/equiv/reference.log; exit 1; }
+	@$(call EQUIV_NETLIST,$(ECO)/eco.v,$(ECO)/equiv/in/net.v)
+	@cp -r $(ECO)/synth/stages $(ECO)/equiv/in/stages
+	@$(call EQUIV_JOB_FILE,$(ECO)/equiv)
+	@$(call EQUIV_RUN,$(ECO)/equiv)
+	@touch $@
+
+# scan shift through every chain of the ECO's routed netlist
+eco-scan-sim: $(ECO)/eco.odb
+	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(ECO)/eco.v $(ECO)/scan_sim
+
+# four-state reset check of the patched RTL
+eco-reset-xcheck: $(ECO_SRC)/design.json
+	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(ECO)/reset_xcheck $(ECO_SRC)/rtl
+
+# manufacturability rules on the ECO's routed database
+eco-check-rules: $(ECO)/eco.odb
+	@FLOW_IN=$< $(PNR) scripts/check_rules.tcl > $(ECO)/logs/check_rules.log 2>&1; status=$$?; \
+	grep '^check_rules:' $(ECO)/logs/check_rules.log || tail -20 $(ECO)/logs/check_rules.log; exit $$status
+
+# LEF abstract of the ECO's database and its check
+eco-lef: $(ECO)/lef/$(TOP).lef
+
+$(ECO)/lef/$(TOP).lef: $(ECO)/eco.odb scripts/write_lef.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@FLOW_IN=$< FLOW_LEF=$@ $(PNR) scripts/write_lef.tcl > $(ECO)/logs/write_lef.log 2>&1 \
+	    || { tail -20 $(ECO)/logs/write_lef.log; rm -f $@; exit 1; }
+	@grep '^write_lef: [^ ]' $(ECO)/logs/write_lef.log
+
+eco-check-lef: $(ECO)/lef/$(TOP).lef
+	@FLOW_IN=$(ECO)/eco.odb FLOW_LEF=$< $(PNR) scripts/check_lef.tcl > $(ECO)/logs/check_lef.log 2>&1; status=$$?; \
+	grep '^check_lef:' $(ECO)/logs/check_lef.log || tail -20 $(ECO)/logs/check_lef.log; exit $$status
+
+eco-signoff: eco-gds
+	signoff run signoff/rawang_rpc_eco.toml
