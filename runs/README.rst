@@ -105,3 +105,19 @@ otherwise. Area is standard-cell area without fill.
      - n/a
      - n/a
      - 764,440
+   * - :doc:`trunk_spacing`
+     - trunk keep-outs in the route stage (commit ``f2cddcc``)
+     - routed and finished; the manufacturability check's sixth figure
+     - +1.046 (flow's timer)
+     - +0.086 (flow's timer)
+     - 0 (global route)
+     - 0 router markers
+     - 764,436
+   * - :doc:`release11`, full4 and rel2
+     - the layout of ``f2cddcc`` rebuilt from a clean checkout of ``348f15b``
+     - GDS, full sign-off with ``--record``, then ``--release`` with eleven planted faults
+     - +0.941 (sign-off)
+     - +0.085 (sign-off; shift +0.079)
+     - 0 (global route)
+     - 0
+     - 764,436

@@ -10,6 +10,8 @@ AXI4-Lite. The block is one flat level, `rawang_rpc`, on IHP SG13G2 at 120 MHz, 
 
 ![Finished layout of rawang_rpc: tile macro pairs in the north row and south-west, coefficient macros at the south centre, keep-out in the north-east](runs/layout.png)
 
+*Layout of release 1.1 (commit `f2cddcc`, run full4), drawn by `make picture`.*
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip-level requirements in
 [doc/integration.rst](doc/integration.rst), and the review findings with the tests
@@ -18,46 +20,40 @@ in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Its layout was built by `make gds` from
-commit `d19b304`, and the figures come from sign-off run `full3`
-([runs/closure.rst](runs/closure.rst)), a full `signoff run --record` on that layout,
-unless the row names another run. The release run `rel1` (`signoff run --release`)
-passed on commit `c3dc38f`, with the same layout and views ([runs/release.rst](runs/release.rst));
-the tagged commit adds only documentation and the run's record to it. Own checks are
-the make targets named.
+Release 1.1 is commit `a489825`. Its layout was built from a clean checkout of
+commit `348f15b` by `make signoff`, which gave SIGNOFF PASS (31 passed) and passed all
+18 own checks; the figures come from sign-off run `full4` (`signoff run --record` on
+that layout, [runs/release11.rst](runs/release11.rst)) unless the row names another
+run or a make target. The release run `rel2` (`signoff run --release`) passed on
+commit `a489825`, which adds only full4's record to `348f15b`. Own checks are the make targets named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.942 ns | full3 |
-| hold at the fast and slow corners, 50 ps uncertainty | slack >= 0 | +0.088 ns (fast), +0.300 ns (slow) | full3 |
-| scan shift mode, 25 MHz | slack >= 0 | setup +18.68 ns, hold +0.088 ns (removal of the core reset +0.079 ns) | full3 |
-| AXI4-Lite clock, core clock divided by two | 16.666 ns, 0 to 0.6 ns behind clk | timed in func at every corner | full3 |
-| port budgets (3.3, 4.2, 3.75 and 8.3 ns) | from the mean clock arrival | port skew 0.082 ns | full3 |
-| sustained rate | 320 / lanes cycles a point | 155.97 cycles at 2 lanes, 311.9 lane cycles | bench `workload` |
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.941 ns | full4 |
+| hold at the fast and slow corners, 50 ps uncertainty | slack >= 0 | +0.085 ns (fast), +0.306 ns (slow) | full4 |
+| scan shift mode, 25 MHz | slack >= 0 | setup +18.69 ns, hold +0.079 ns (fast) | full4 |
+| AXI4-Lite clock, core clock divided by two | 16.666 ns, 0 to 0.6 ns behind clk | timed in func at every corner | full4 |
+| port budgets (3.3, 4.2, 3.75 and 8.3 ns) | from the mean clock arrival, skew at most 0.5 ns | port skew 0.081 ns (func, slow), 0.177 ns (shift) | full4 |
+| sustained rate | 320 / lanes cycles a point | 155.97 cycles at 2 lanes, 311.9 lane cycles | full4, bench `workload` |
 | elevation lookup latency | at most 9 cycles | 9 cycles | `make unit` |
-| static IR drop, each rail, typical corner, workload activity | 3% | 0.49% on VSS (5.85 mV), 0.23% on VDD, fed every 150 um | full3 |
-| DRC with the kit's main and extra rules, LVS | no marker, no waiver | 0 markers, LVS clean | full3 |
-| manufacturability rules | zero trunk wiring below Metal4, lost padding, reserved-track wiring | 0, 0, 0 | `make check-rules` |
+| static IR drop, each rail, typical corner, workload activity | 3% | 0.487% (5.84 mV) on the worse rail, fed every 150 um | full4 |
+| DRC with the kit's main and extra rules, LVS | no marker, no waiver | 0 markers, LVS clean | full4 |
+| manufacturability rules | zero trunk wiring below Metal4, lost padding, reserved-track wiring; trunks at double spacing | 0, 0, 0; no metal within 0.42 um beside a trunk (nearest 0.46 um) | `make check-rules` |
 | reserved tracks free of all block metal | none on or within spacing, outside the SRAMs | 0; all 727 Metal5 tracks open end to end | `make check-rules`, `make check-lef` |
-| global routing | no overflow | 0 | full3 layout, [runs/congestion.rst](runs/congestion.rst) |
 | scan | full scan in eight chains | 8 chains of 680 to 681 flops, one lockup latch, shifted on the routed netlist | `make scan-sim-final` |
-| outline | 3:2, 52% starting utilization; die at most 2,250,000 um2 | die 1826.40 x 1220.94 um (1.496, 2,229,920 um2), core 1811.04 x 1205.82 um, 51.8% | full3 |
+| outline | 3:2, 52% starting utilization; die at most 2,250,000 um2 | die 1826.40 x 1220.94 um (2,229,925 um2), core 1811.04 x 1205.82 um | full4 |
 | keep-out for the chip's monitor | north-east 15% x 20%, nothing on Metal1 to Metal5 | empty | `make check` |
 | SRAM clock pins early (DR-12) | about 0.6 ns before the register mean | 0.557 to 0.589 ns | `make macro-clock` |
-| cells | 45,100 at two lanes (first synthesis; the requirements estimated 32,000) | 45,100 at synthesis, 50,975 placed | full3 |
-| power (workload, typical corner) | not specified | 33.6 mW | full3 |
-| hand-off timing views | within 20 ps of the block at each port, bounds included | func 2.1 ps (slow), 1.3 ps (typical), 1.1 ps (fast); shift 4.4 ps (slow), 2.6 ps (fast) | `make check-model` |
+| cells | 45,100 at two lanes (first synthesis; the requirements estimated 32,000) | 45,100 at synthesis, 50,965 placed | full4 |
+| power (workload, typical corner) | not specified | 33.6 mW | full4 |
+| hand-off timing views | within 20 ps of the block at each port, bounds included, both modes | func 2.1 ps (slow), 1.3 ps (typical), 1.1 ps (fast); shift 4.3 ps (slow), 2.7 ps (fast) | `make check-model` |
+| hand-off GDS | rebuilds to the same bytes | sha256 `81664b5d...`, equal in three builds | [runs/release11.rst](runs/release11.rst) |
 
 ## Status
 
-Signed off: `signoff run` gives SIGNOFF PASS on run `full3` and on the release run
-`rel1`, and the project's own checks (`make own-checks`) pass. The RTL is frozen as
-of commit `26be15f`, and was not changed for this release.
-
-Closed in this release: the rail stacks no longer touch a reserved track (DR-18,
-DR-19), global routing has no overflow, the four surviving mutants are explained and
-covered, the worst paths are recorded ([runs/worst_paths.rst](runs/worst_paths.rst)),
-and the hand-off views are built, checked and kept under `handoff/`.
+Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2`, and the
+project's own checks (`make own-checks`) pass. The RTL is frozen as of commit
+`26be15f`, and was not changed for this release.
 
 Open, and listed here because no check fails on them:
 
@@ -79,27 +75,63 @@ Open, and listed here because no check fails on them:
   example the AXI4-Lite access address in `config_slave`). The register keeps its
   value in that case. Sign-off's own equivalence and RTL checks pass without that
   allowance.
-- The timing views of release 1.1 carry the bounds of `rst_n`, `cfg_rst_n`, `scan_in`
-  and `scan_out` and add shift views at the slow and fast corners
-  ([runs/views.rst](runs/views.rst)). In shift, `scan_en` must change at least 0.93 ns
-  after the `clk` edge at the block's pin for hold at the fast corner, later than the
-  shift budget's earliest arrival; sign-off holds `scan_en` at 1 and does not see it.
+- In shift, `scan_en` must change at least 0.93 ns after the `clk` edge at the
+  block's pin for hold at the fast corner, about 0.35 ns later than the shift budget's
+  earliest arrival. Sign-off holds `scan_en` at 1 in both modes and does not see it;
+  the shift view carries it, and the integration notes ask the tester to change
+  `scan_en` with the clocks stopped or to allow the margin ([runs/views.rst](runs/views.rst)).
+- The views have empty clock-insertion tables, and `scan_mode` has no arc in either
+  mode (`scan_en` none in func): they are mode pins that the chip must hold by case
+  analysis as the block's constraints do.
 - The scan-inserted netlist, GDS and SPEF are built by `make handoff` and not kept in
-  the repository, which keeps no layout data; `handoff/MANIFEST` gives their sums.
+  the repository, which keeps no layout data; `handoff/MANIFEST` gives their sums,
+  and each rebuilds to its sum from the commit that MANIFEST names.
 - No chip-level router or timer has read the hand-off views.
-- The clock trunk's double spacing rests on the router's non-default rule: the
-  manufacturability check holds every trunk net to the rule and to Metal4 and Metal5,
-  and sign-off held those nets to the LEF's spacing only, so the doubled spacing
-  itself is not measured ([runs/release.rst](runs/release.rst)).
+
+## Release 1.1
+
+Release 1.1 (commit `a489825`) corrects the hand-off of release 1.0 and changes no
+RTL. What changed, and why:
+
+- The GDS is written with zero dates and a fixed library name. The 1.0 GDS carried the
+  time it was written, so a rebuild from the same sources gave another sum and nobody
+  could check the delivered file. Three builds of the 1.1 layout gave one sum, the one
+  in `handoff/MANIFEST`.
+- The functional timing views carry the bounds of `rst_n`, `cfg_rst_n`, `scan_in` and
+  `scan_out`. The 1.0 views gave these pins arcs that counted the clock insertion
+  delay, which their `-ignore_clock_latency` bounds leave out, so they were 0.5 to
+  1.6 ns off. Their arcs now come from a session with ideal clocks. Shift views at the
+  slow and fast corners are new, written with `scan_en` free, and `make check-model`
+  compares every figure of all five views and fails on a pin with neither arc nor
+  bound. The 17.7 ps of 1.0 at `pt_tdata[39]` was the check reading the port's arrival
+  before the driving cell on one side and after it on the other, not the view
+  ([runs/views.rst](runs/views.rst)).
+- The clock trunks' double spacing is measured: `make check-rules` has a sixth figure,
+  metal beside trunk wiring nearer than twice the layer's spacing. It read 2 on the 1.0
+  layout (a supply jog 0.34 um from an SRAM clock trunk), since the router keeps the
+  trunk rule's spacing only to routed nets. The route stage now blocks supply metal in
+  the trunks' guides one spacing wider while the detailed router runs, and the figure
+  reads 0 ([runs/trunk_spacing.rst](runs/trunk_spacing.rst)). The rerouted layout is
+  what changed between the releases' databases, with the same timing to within 6 ps.
+- Three new release faults (a wire at single spacing beside a trunk, a reset arc 0.1 ns
+  late, the fast shift view read as the slow one) are planted by sign-off's release run
+  and caught.
 
 ## Release 1.0
 
-Delivered to chip integration: the GDS, the scan-inserted netlist, the LEF abstract,
-Liberty views at the slow, typical and fast corners, SPEF of each corner, the SDC of
-both modes and the scan description, built by `make handoff` from the layout of commit
-`d19b304` (run `full3`). The text views are kept under `handoff/`, sign-off checks that
-each equals the one rebuilt from the checkout, and `handoff/MANIFEST` gives the sha256
-of every view. How to integrate the block is in
+Release 1.0 is commit `0b0149a`, with the layout of commit `d19b304` (runs `full3` and
+`rel1`, [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst)).
+Its table gave 50,975 placed cells, which is the flow's own count before sign-off's
+reading; sign-off's record of that layout reads 50,965, as 1.1's does.
+
+## Delivered
+
+The GDS, the scan-inserted netlist, the LEF abstract, Liberty views of the functional
+mode at the slow, typical and fast corners and of shift mode at the slow and fast
+corners, SPEF of each corner, the SDC of both modes (and the shift views' own), and the
+scan description, built by `make handoff`. The text views are kept under `handoff/`,
+sign-off checks that each equals the one rebuilt from the checkout, and
+`handoff/MANIFEST` gives the sha256 of every view. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Building
