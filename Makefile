@@ -21,6 +21,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 # Empty builds the lane count of the package.
 LANES ?=
@@ -174,6 +175,8 @@ own-checks:
 signoff: $(D)/finish.odb $(D)/final.gds handoff
 	@status=0; signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
 	exit $$status
 
 # Every CI step runs, and the last line counts them.
@@ -527,7 +530,7 @@ ECO_SDC := $(ECO_SRC)/$(SDC)
 ECO_SDC_SHIFT := $(ECO_SRC)/$(SDC_SHIFT)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-layout eco-gds eco-checks eco-equiv eco-scan-sim eco-reset-xcheck \
-    eco-check-rules eco-lef eco-check-lef eco-signoff
+    eco-check-rules eco-lef eco-check-lef eco-signoff eco-unit eco-handoff eco-view-checks
 
 eco-source: $(ECO_SRC)/design.json
 
@@ -599,7 +602,7 @@ $(ECO)/eco.gds: $(ECO)/eco.odb scripts/merge_gds.py
 	@grep '^merge_gds:' $(ECO)/logs/gds.log
 
 # The project's own checks on the ECO, with the frozen targets' scripts and their failing cases
-ECO_CHECKS := eco-equiv eco-scan-sim eco-reset-xcheck eco-check-rules eco-check-lef
+ECO_CHECKS := eco-unit eco-equiv eco-scan-sim eco-reset-xcheck eco-check-rules eco-check-lef eco-view-checks
 
 eco-checks:
 	@passed=0; failed=0; \
@@ -633,6 +636,33 @@ $(ECO)/equiv/passed: $(ECO)/equiv.inputs
 eco-scan-sim: $(ECO)/eco.odb
 	@SIM="$(SIM_CELLS)" tclsh scripts/scan_shift_sim.tcl $(ECO)/eco.v $(ECO)/scan_sim
 
+# unit tests of the patched copy, the result counter's wrap among them, with their failing cases
+eco-unit: $(ECO_SRC)/design.json
+	@sh $(ECO_SRC)/tests/unit/run.sh
+	@sh $(ECO_SRC)/tests/unit/run.sh cases > $(ECO)/logs/unit_cases.log 2>&1 || { tail -20 $(ECO)/logs/unit_cases.log; exit 1; }
+	@tail -3 $(ECO)/logs/unit_cases.log
+
+# Hand-off views of the ECO: the frozen targets run on a build folder whose finished database, netlist and GDS
+# are the ECO's, taken as up to date.
+ECO_VIEWS := $(ECO)/views_build
+ECO_VIEWS_D := $(ECO_VIEWS)/$(TOP)
+
+eco-handoff: $(ECO)/eco.gds
+	@mkdir -p $(ECO_VIEWS_D)/logs
+	@cp $(ECO)/eco.odb $(ECO_VIEWS_D)/finish.odb
+	@cp $(ECO)/eco.def $(ECO_VIEWS_D)/finish.def
+	@cp $(ECO)/eco.v $(ECO_VIEWS_D)/finish.v
+	@cp $(ECO)/eco.gds $(ECO_VIEWS_D)/final.gds
+	@$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS) -o $(ECO_VIEWS_D)/finish.odb -o $(ECO_VIEWS_D)/final.gds \
+	    handoff HANDOFF_RUN=$(HANDOFF_RUN)
+
+# the model check and the scan description's check on the ECO's views
+eco-view-checks: eco-handoff
+	@status=0; for check in check-model check-scan-description; do \
+	    $(MAKE) --no-print-directory BUILD=$(ECO_VIEWS) -o $(ECO_VIEWS_D)/finish.odb -o $(ECO_VIEWS_D)/final.gds $$check \
+	        || status=1; \
+	done; exit $$status
+
 # four-state reset check of the patched RTL
 eco-reset-xcheck: $(ECO_SRC)/design.json
 	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(ECO)/reset_xcheck $(ECO_SRC)/rtl
@@ -656,4 +686,4 @@ eco-check-lef: $(ECO)/lef/$(TOP).lef
 	grep '^check_lef:' $(ECO)/logs/check_lef.log || tail -20 $(ECO)/logs/check_lef.log; exit $$status
 
 eco-signoff: eco-gds
-	signoff run signoff/rawang_rpc_eco.toml
+	signoff run $(ECO_CONFIG)
