@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below has its failing case, the fix
 that is now in the specification, and the test or run that covers it. Rows DR-14 to
 DR-17 come from a second review of the plan, DR-18 from the first floorplan, and the
-rows from DR-19 on from reading the signed-off block as chip integration would. Bench
-runs are named by their ``+test=`` argument (see ``design.json``).
+rows DR-19 and DR-20 from reading the signed-off block as chip integration would, and
+DR-21 from the review of ECO 1. Bench runs are named by their ``+test=`` argument (see ``design.json``).
 
 Findings
 --------
@@ -188,3 +188,19 @@ Findings
        run with the unit tests.
      - ``make unit`` (probes), failing case ``tests/cases/bench_probes_faults.sh``
        (read enable stuck on)
+   * - DR-21
+     - ECO 1 (the RESULTS register), read with the AXI4-Lite port and both resets by a
+       reviewer who had no part in it. A read meets a transfer in every cycle. With
+       100 results counted before the read's address handshake, the RTL returns 102,
+       but the interface text said only that the core takes the data "in one clk
+       cycle of the access", so a bench working from the ports could accept anything
+       from 100 to about 110. Reset in mid-traffic, first access after each reset,
+       writes and aliases of 0x00C, the read decode of every address, scan mode and
+       the wrap matched the text.
+     - medium
+     - The interface text states the edge at the ports: a read returns the results
+       sent up to and including the first ``clk`` edge after its address handshake.
+     - ``+test=results`` (reads landing on transfers, resets, SLVERR writes), the
+       counter's unit test in the ECO's ``tests/unit`` (exact edge) and probes, run
+       by ``make eco-unit``. The wrap from 65,535 to 0 needs more results than a
+       bench run can afford, so only the unit test covers it.
