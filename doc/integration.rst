@@ -226,6 +226,27 @@ full3 the largest differences were 2.1 ps (slow), 1.3 ps (typical) and 1.1 ps (f
 over 562 figures each, and 4.4 ps (shift slow) and 2.6 ps (shift fast) over 584 (see
 the record of the timing views in runs).
 
+ECO 1: the RESULTS register
+---------------------------
+
+ECO 1 adds a read-only register, RESULTS at 0x00C, that counts the results sent on
+the result stream since the last core reset (see the interface page of the patched
+sources). It was made on the routed database of release 1.1 by ``flow/eco.tcl``, with
+the RTL, testbench and interface text as a patch in ``eco/``, and the frozen design
+still rebuilds unchanged. For the chip:
+
+- Nothing changes at the pins: the ports, pin shapes, pin order, outline, keep-out
+  and reserved tracks are those of release 1.1, and sign-off's frozen check holds
+  them. The LEF abstract of the ECO differs only where new cells and wires changed
+  the block's antenna figures and obstructions.
+- The scan chains have two more flops each, 682 or 683 flops a chain (5,460 in all),
+  with the same ports, the same lockup latch and the same shift protocol. The ECO's
+  scan description gives the new lengths.
+- Software can read RESULTS. A write to it returns SLVERR, as for any read-only
+  register, and no other register changes.
+- The ECO's views (``make eco-handoff``) replace the release's: GDS, netlist, LEF,
+  Liberty, SPEF and scan description all change, and the SDC files do not.
+
 Known limits
 ------------
 

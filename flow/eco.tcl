@@ -389,6 +389,13 @@ proc register_clock_sinks {net} {
 proc rehang {iterm candidates} {
     global max_fanout touched dbu
     set point [centre [$iterm getInst]]
+    # A port's own net is taken only where the signal has no other copy, because every load added there
+    # changes the port's capacitance and its boundary timing in the hand-off views.
+    set inside [lmap net $candidates {
+        if {[llength [$net getBTerms]] > 0} continue
+        set net
+    }]
+    if {[llength $inside] > 0} { set candidates $inside }
     set best ""
     set best_gap 0
     foreach net $candidates {
