@@ -5,8 +5,9 @@ Every net of the three netlists (frozen synthesis, patched synthesis, routed) be
 and-inverter graph whose inputs are ports, register outputs, clock gate outputs and macro outputs, named
 by the register's source name or the instance and pin. A register pin, macro pin, clock gate pin or
 output port whose literal differs between the frozen and the patched netlist is changed, unless ABC's SAT
-sweep of the whole graph proves the two functions equal. The gates behind each changed pin are copied from the patched
-netlist until they reach a literal that the routed netlist already carries.
+sweep of the whole graph proves the two functions equal. A changed pin is rectified where that is smaller: its
+routed net stays and one small gate network in front of the pin adds the difference. Otherwise the gates behind
+the pin are copied from the patched netlist until they reach a literal that the routed netlist already carries.
 
 Usage: eco_patch.py --liberty LIB... --frozen V --patched V --routed V --patch OUT --report OUT [--work DIR]
 """
@@ -58,6 +59,8 @@ def read_liberty(paths):
                     continue
                 if key == "clock_gating_integrated_cell":
                     cell["sequential"] = True
+                if key == "area" and len(stack) == 2:
+                    cell["area"] = float(value)
                 if len(stack) == 3 and stack[-1][0] in ("pin", "bus"):
                     pin = cell["pins"][stack[-1][1]]
                     if key == "direction":
@@ -460,6 +463,246 @@ def functional_classes(graph, literals, work, abc):
     return dict(zip(literals, outputs))
 
 
+# Rectification: a changed pin keeps its routed net (old function F) and gets one small difference function
+# D in front of it, new = F xor D, F or D, or F and D. D comes from a BDD collapse of the difference over
+# register and port outputs, where the old read logic cancels out, and is mapped by ABC onto the cells that
+# synthesis used. Each result is proved by ABC cec against the patched function before it is taken.
+
+def run_abc(abc, command, work, label):
+    result = subprocess.run([abc, "-c", command], capture_output=True, text=True, timeout=3600)
+    with open(os.path.join(work, f"{label}.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    return result.returncode == 0
+
+
+def cone_nodes(graph, literals):
+    seen = set()
+    stack = [literal >> 1 for literal in literals]
+    while stack:
+        node = stack.pop()
+        if node in seen or node == 0:
+            continue
+        seen.add(node)
+        if graph.nodes[node][0] == "and":
+            stack.extend((graph.nodes[node][1] >> 1, graph.nodes[node][2] >> 1))
+    return seen
+
+
+def write_cone(graph, path, leaves, outputs):
+    """Binary AIGER of the outputs over the given leaves, in that order."""
+    gates = sorted(node for node in cone_nodes(graph, outputs) if graph.nodes[node][0] == "and")
+    index = {0: 0}
+    for position, node in enumerate(list(leaves) + gates, start=1):
+        index[node] = position
+    for node in cone_nodes(graph, outputs):
+        if node not in index:
+            fail(f"cone of {path} reaches leaf {graph.nodes[node]} outside its inputs")
+
+    def encoded(literal):
+        return 2 * index[literal >> 1] + (literal & 1)
+
+    with open(path, "wb") as written:
+        written.write(f"aig {len(leaves) + len(gates)} {len(leaves)} 0 {len(outputs)} {len(gates)}\n".encode())
+        for literal in outputs:
+            written.write(f"{encoded(literal)}\n".encode())
+        encoding = bytearray()
+        for node in gates:
+            _, left, right = graph.nodes[node]
+            high, low = sorted((encoded(left), encoded(right)), reverse=True)
+            for delta in (2 * index[node] - high, high - low):
+                while delta >= 0x80:
+                    encoding.append(delta & 0x7F | 0x80)
+                    delta >>= 7
+                encoding.append(delta)
+        written.write(bytes(encoding))
+        for position in range(len(leaves)):
+            written.write(f"i{position} x{position}\n".encode())
+        for position in range(len(outputs)):
+            written.write(f"o{position} y{position}\n".encode())
+
+
+def read_cone(graph, path, leaf_literals):
+    """Outputs of a binary AIGER file as literals of the graph, its inputs given as literals."""
+    with open(path, "rb") as read:
+        header = read.readline().split()
+        if header[0] != b"aig" or int(header[3]) != 0 or int(header[2]) != len(leaf_literals):
+            fail(f"{path}: unexpected header {header}")
+        inputs, outputs, gates = int(header[2]), int(header[4]), int(header[5])
+        raw = [int(read.readline()) for _ in range(outputs)]
+        data = read.read()
+    value = [0] + list(leaf_literals)
+    position = 0
+
+    def number():
+        nonlocal position
+        result, shift = 0, 0
+        while True:
+            byte = data[position]
+            position += 1
+            result |= (byte & 0x7F) << shift
+            shift += 7
+            if byte < 0x80:
+                return result
+
+    def literal(encoded):
+        return value[encoded >> 1] ^ (encoded & 1)
+
+    for gate in range(gates):
+        own = 2 * (inputs + 1 + gate)
+        high = own - number()
+        low = high - number()
+        value.append(graph.conj(literal(high), literal(low)))
+    return [literal(encoded) for encoded in raw]
+
+
+def genlib(cells, masters, path):
+    lines = ["GATE ZERO 0 Y=CONST0;", "GATE ONE 0 Y=CONST1;"]
+    for master in sorted(masters):
+        cell = cells[master]
+        outputs = [(pin, entry) for pin, entry in cell["pins"].items() if entry["direction"] == "output"]
+        inputs = [pin for pin, entry in cell["pins"].items() if entry["direction"] == "input"]
+        if cell["sequential"] or len(outputs) != 1 or not inputs or not outputs[0][1]["function"]:
+            continue
+        pin, entry = outputs[0]
+        lines.append(f"GATE {master} {cell.get('area', 1.0)} {pin}={entry['function']}; PIN * UNKNOWN 1 999 1 0 1 0")
+    with open(path, "w") as written:
+        written.write("\n".join(lines) + "\n")
+
+
+def mapped_literals(netlist, cells, graph, given):
+    """Literal of every net of a mapped netlist, its inputs given by name."""
+    driver = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, bit in pins.items():
+            if cell in ("ZERO", "ONE") or pin_direction(cells, cell, pin) == "output":
+                driver[bit] = (name, pin)
+    memo = {}
+
+    def value(bit):
+        while bit in dict(netlist.assigns):
+            bit = dict(netlist.assigns)[bit]
+        if bit == "1'b0":
+            return 0
+        if bit == "1'b1":
+            return 1
+        if bit in given:
+            return given[bit]
+        if bit in memo:
+            return memo[bit]
+        if bit not in driver:
+            fail(f"mapped net {bit} has no driver")
+        name, pin = driver[bit]
+        cell, pins = netlist.instances[name]
+        if cell in ("ZERO", "ONE"):
+            memo[bit] = 1 if cell == "ONE" else 0
+            return memo[bit]
+        inputs = {input_pin: value(input_bit) for input_pin, input_bit in pins.items()
+                  if pin_direction(cells, cell, input_pin) != "output"}
+        memo[bit] = evaluate(cells[cell]["pins"][pin]["function"], inputs, graph)
+        return memo[bit]
+
+    return value
+
+
+def mapped_cone(netlist, cells, bit):
+    """Instances of a mapped netlist behind one net."""
+    aliases = dict(netlist.assigns)
+    driver = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if cell in ("ZERO", "ONE") or pin_direction(cells, cell, pin) == "output":
+                driver[net] = name
+    found = set()
+    stack = [bit]
+    while stack:
+        net = stack.pop()
+        while net in aliases:
+            net = aliases[net]
+        name = driver.get(net)
+        if name is None or name in found:
+            continue
+        found.add(name)
+        cell, pins = netlist.instances[name]
+        if cell not in ("ZERO", "ONE"):
+            stack.extend(net for pin, net in pins.items() if pin_direction(cells, cell, pin) != "output")
+    return found
+
+
+def rectify(graph, cells, pins, masters, work, abc):
+    """For each pin (key, old literal, new literal) the smallest proved form, or nothing.
+
+    Returns the mapped netlist, the names of its inputs as ("leaf", literal) or ("old", key), and for each
+    rectified key its form, output net and instances."""
+    os.makedirs(work, exist_ok=True)
+    report = []
+
+    # differences and the conditions under which the OR and AND forms hold
+    outputs = []
+    for key, old, new in pins:
+        outputs += [graph.xor(old, new), graph.conj(new, old ^ 1), graph.conj(old, new ^ 1), graph.disj(new, old ^ 1)]
+    leaves = sorted(node for node in cone_nodes(graph, outputs) if graph.nodes[node][0] == "leaf")
+    given = os.path.join(work, "difference.aig")
+    collapsed = os.path.join(work, "collapsed.aig")
+    write_cone(graph, given, leaves, outputs)
+    if not run_abc(abc, f"read_aiger {given}; strash; fraig; collapse; strash; dc2; write_aiger {collapsed}", work,
+                   "collapse") or not os.path.exists(collapsed):
+        report.append(f"rectification: the collapse did not finish (see {work}/collapse.log), whole cones copied")
+        return None, report
+    reduced = read_cone(graph, collapsed, [2 * node for node in leaves])
+
+    # candidate forms over the collapsed differences and a cut point at each old net
+    candidates = []
+    for position, (key, old, new) in enumerate(pins):
+        difference, set_only, clear_only, keep = reduced[4 * position: 4 * position + 4]
+        cut = graph.leaf(f"old {key[0]} {key[1]}")
+        candidates.append((key, "xor", graph.xor(cut, difference)))
+        if clear_only == 0:
+            candidates.append((key, "or", graph.disj(cut, set_only)))
+        if set_only == 0:
+            candidates.append((key, "and", graph.conj(cut, keep)))
+    cuts = {graph.leaf(f"old {key[0]} {key[1]}") >> 1: key for key, _, _ in pins}
+    leaves = sorted(node for node in cone_nodes(graph, [literal for _, _, literal in candidates])
+                    if graph.nodes[node][0] == "leaf")
+    library = os.path.join(work, "cells.genlib")
+    genlib(cells, masters, library)
+    forms = os.path.join(work, "forms.aig")
+    mapped = os.path.join(work, "mapped.v")
+    write_cone(graph, forms, leaves, [literal for _, _, literal in candidates])
+    if not run_abc(abc, f"read_genlib {library}; read_aiger {forms}; strash; dch; map -a; write_verilog {mapped}",
+                   work, "map") or not os.path.exists(mapped):
+        fail(f"mapping of the rectification did not finish, see {work}/map.log")
+    netlist = Netlist(mapped)
+    names = {f"x{position}": (("old", cuts[node]) if node in cuts else ("leaf", 2 * node))
+             for position, node in enumerate(leaves)}
+
+    # the smallest form of each pin, by cells and then by area
+    best = {}
+    for position, (key, form, _) in enumerate(candidates):
+        instances = mapped_cone(netlist, cells, f"y{position}")
+        size = (len(instances), sum(cells.get(netlist.instances[name][0], {}).get("area", 0.0) for name in instances))
+        if key not in best or size < best[key][3]:
+            best[key] = (form, f"y{position}", instances, size)
+
+    # proof: the chosen form, with the routed old net put back at the cut, against the patched function
+    olds = {key: old for key, old, _ in pins}
+    given_literals = {name: (olds[source[1]] if source[0] == "old" else source[1]) for name, source in names.items()}
+    value = mapped_literals(netlist, cells, graph, given_literals)
+    keys = [key for key, _, _ in pins]
+    specification = [new for _, _, new in pins]
+    implementation = [value(best[key][1]) for key in keys]
+    leaves = sorted(node for node in cone_nodes(graph, specification + implementation)
+                    if graph.nodes[node][0] == "leaf")
+    write_cone(graph, os.path.join(work, "specification.aig"), leaves, specification)
+    write_cone(graph, os.path.join(work, "implementation.aig"), leaves, implementation)
+    proved = run_abc(abc, f"cec {work}/specification.aig {work}/implementation.aig", work, "cec")
+    with open(os.path.join(work, "cec.log")) as log:
+        proved = proved and "Networks are equivalent" in log.read()
+    if not proved:
+        fail(f"the rectification is not proved equal to the patched netlist, see {work}/cec.log")
+    report.append(f"rectification: {len(keys)} pins proved by cec against the patched functions")
+    return (netlist, names, best), report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -587,13 +830,96 @@ def main():
             if pin_direction(cells, cell, pin) != "output":
                 connections.append((instance, pin) + realize(bit))
 
+    def copy_size(bit):
+        copied = set()
+        stack = [bit]
+        while stack:
+            bit = patched.resolve(stack.pop())
+            literal = function_of(patched, bit)
+            source = patched.driver.get(bit)
+            if literal in (0, 1) or literal in routed_by_literal or source is None or source[0] == "port":
+                continue
+            if source[0] in patched.sequential or source[0] in copied:
+                continue
+            copied.add(source[0])
+            cell, pins = patched.netlist.instances[source[0]]
+            stack.extend(input_bit for input_pin, input_bit in pins.items()
+                         if pin_direction(cells, cell, input_pin) != "output")
+        return len(copied)
+
+    # rectification where it is smaller than the copied cone
+    for key in changed:
+        if key[0] not in routed_instance or key not in routed.sinks:
+            fail(f"changed register pin {key[0]}/{key[1]} is not in the routed netlist")
+    masters = {cell for name, (cell, _) in patched.netlist.instances.items() if name not in patched.sequential}
+    rectification, lines = rectify(graph, cells, [(key, routed.lit(routed.sinks[key]), patched.lit(patched.sinks[key]))
+                                                  for key in changed], masters, os.path.join(work, "rectify"),
+                                   arguments.abc)
+    report.extend(lines)
+    chosen = {}
+    if rectification:
+        mapped, names, best = rectification
+        for key in changed:
+            form, net, instances, _ = best[key]
+            copied = copy_size(patched.sinks[key])
+            report.append(f"pin {key[0]}/{key[1]}: {form} form of {len(instances)} cells, whole cone {copied} cells")
+            if len(instances) < copied:
+                chosen[key] = net
+
+    patched_bit = {}
+    for bit, literal in sorted(patched.literal.items(),
+                               key=lambda item: (patched.driver.get(item[0], ("",))[0] not in patched.sequential,
+                                                 item[0])):
+        patched_bit.setdefault(literal, bit)
+    mapped_made = {}
+
+    def place_mapped(net):
+        aliases = dict(mapped.assigns)
+        while net in aliases:
+            net = aliases[net]
+        if net in ("1'b0", "1'b1"):
+            return ("tie", net[-1])
+        if net in names:
+            source = names[net]
+            if source[0] == "old":
+                return ("existing", routed.sinks[source[1]])
+            literal = source[1]
+            if classes.get(literal, literal) in routed_by_literal:
+                return ("existing", routed_by_literal[classes.get(literal, literal)][1])
+            if literal not in patched_bit:
+                fail(f"rectification input {graph.nodes[literal >> 1]} is in neither netlist")
+            return realize(patched_bit[literal])
+        if net in mapped_made:
+            return mapped_made[net]
+        for name, (cell, pins) in mapped.instances.items():
+            if net not in pins.values():
+                continue
+            if cell in ("ZERO", "ONE"):
+                mapped_made[net] = ("tie", "1" if cell == "ONE" else "0")
+                return mapped_made[net]
+            output = [pin for pin in pins if pin_direction(cells, cell, pin) == "output"]
+            if pins[output[0]] != net:
+                continue
+            counter[0] += 1
+            instance = f"{arguments.prefix}{counter[0]}"
+            new_cells.append((instance, cell))
+            mapped_made[net] = ("new", f"{instance}_{output[0].lower()}")
+            connections.append((instance, output[0]) + mapped_made[net])
+            for pin, bit in pins.items():
+                if pin != output[0]:
+                    connections.append((instance, pin) + place_mapped(bit))
+            return mapped_made[net]
+        fail(f"mapped net {net} has no driver")
+
     reconnected = []
     for key in changed:
         register, pin = key
-        if register not in routed_instance:
-            fail(f"changed register {register} is not in the routed netlist")
-        kind, net = realize(patched.sinks[key])
+        if key in chosen:
+            kind, net = place_mapped(chosen[key])
+        else:
+            kind, net = realize(patched.sinks[key])
         reconnected.append((routed_instance[register], pin, kind, net))
+    report.append(f"rectified pins: {len(chosen)}, pins with the whole cone copied: {len(changed) - len(chosen)}")
     for register in new_registers:
         instances = [name for name in patched.sequential if register_key(name) == register]
         for name in instances:
