@@ -105,3 +105,11 @@ otherwise. Area is standard-cell area without fill.
      - n/a
      - n/a
      - 764,440
+   * - :doc:`eco1_rectification`
+     - ECO 1 by rectification on the routed database of full3
+     - routed and filled; sign-off frozen, goals, slack, bench, placement and clocks
+     - +0.857 (sign-off)
+     - +0.047 (sign-off, shift)
+     - n/a
+     - 0 router markers
+     - 766,286

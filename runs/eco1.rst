@@ -34,7 +34,7 @@ nets routed again                 1,310 in the flow; sign-off counts 1,983
 The read mux of the low 16 bits is rebuilt whole (about 450 of the 473 cells), because synthesis of
 the patched RTL shaped that mux differently and no net inside it matches one of the release. A search
 for a rectification point (``access_rdata`` taken from the old mux or from ``result_count``) would
-shrink the patch to about 60 cells, and is not done.
+shrink the patch to about 60 cells, and was not done in this run. :doc:`eco1_rectification` does it.
 
 Layout
 ------
