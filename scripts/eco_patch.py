@@ -576,11 +576,12 @@ def mapped_literals(netlist, cells, graph, given):
         for pin, bit in pins.items():
             if cell in ("ZERO", "ONE") or pin_direction(cells, cell, pin) == "output":
                 driver[bit] = (name, pin)
+    aliases = dict(netlist.assigns)
     memo = {}
 
     def value(bit):
-        while bit in dict(netlist.assigns):
-            bit = dict(netlist.assigns)[bit]
+        while bit in aliases:
+            bit = aliases[bit]
         if bit == "1'b0":
             return 0
         if bit == "1'b1":
