@@ -530,7 +530,7 @@ ECO_SDC := $(ECO_SRC)/$(SDC)
 ECO_SDC_SHIFT := $(ECO_SRC)/$(SDC_SHIFT)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-layout eco-gds eco-checks eco-equiv eco-scan-sim eco-reset-xcheck \
-    eco-check-rules eco-lef eco-check-lef eco-signoff eco-unit eco-handoff eco-view-checks
+    eco-check-rules eco-lef eco-check-lef eco-signoff eco-unit eco-handoff eco-view-checks eco-handoff-update
 
 eco-source: $(ECO_SRC)/design.json
 
@@ -643,11 +643,13 @@ eco-unit: $(ECO_SRC)/design.json
 	@tail -3 $(ECO)/logs/unit_cases.log
 
 # Hand-off views of the ECO: the frozen targets run on a build folder whose finished database, netlist and GDS
-# are the ECO's, taken as up to date.
+# are the ECO's, taken as up to date. The folder starts empty each time, since make -o would keep views
+# of an earlier ECO database.
 ECO_VIEWS := $(ECO)/views_build
 ECO_VIEWS_D := $(ECO_VIEWS)/$(TOP)
 
 eco-handoff: $(ECO)/eco.gds
+	@rm -rf $(ECO_VIEWS)
 	@mkdir -p $(ECO_VIEWS_D)/logs
 	@cp $(ECO)/eco.odb $(ECO_VIEWS_D)/finish.odb
 	@cp $(ECO)/eco.def $(ECO_VIEWS_D)/finish.def
@@ -655,6 +657,12 @@ eco-handoff: $(ECO)/eco.gds
 	@cp $(ECO)/eco.gds $(ECO_VIEWS_D)/final.gds
 	@$(MAKE) --no-print-directory BUILD=$(ECO_VIEWS) -o $(ECO_VIEWS_D)/finish.odb -o $(ECO_VIEWS_D)/final.gds \
 	    handoff HANDOFF_RUN=$(HANDOFF_RUN)
+
+# the ECO's text views and MANIFEST, copied into handoff/eco1 for a commit
+eco-handoff-update: eco-handoff
+	@mkdir -p handoff/eco1
+	@cp $(addprefix $(ECO_VIEWS_D)/handoff/,$(HANDOFF_TEXT) MANIFEST) handoff/eco1/
+	@echo "handoff/eco1 holds the ECO's views of run $(HANDOFF_RUN)"
 
 # the model check and the scan description's check on the ECO's views
 eco-view-checks: eco-handoff

@@ -137,7 +137,7 @@ index dc360e8..bf9e04d 100644
      .coef_write     (coef_write),
      .coef_poly      (coef_poly),
 diff --git a/tb/rawang_tb.sv b/tb/rawang_tb.sv
-index 75e7d46..3792dbc 100644
+index 75e7d46..d37ad56 100644
 --- a/tb/rawang_tb.sv
 +++ b/tb/rawang_tb.sv
 @@ -88,6 +88,7 @@ module rawang_tb;
@@ -148,25 +148,24 @@ index 75e7d46..3792dbc 100644
    longint points_accepted;
  
    // configuration master and its monitor
-@@ -102,6 +103,9 @@ module rawang_tb;
+@@ -102,6 +103,8 @@ module rawang_tb;
    realtime reset_release_time[$];
    realtime write_seen;
    realtime read_seen;
-+  longint read_seen_cycle;
 +  int results_reads;
-+  int results_reads_on_transfer;
++  int results_reads_between_transfers;
    int interrupted_slverr;
    bit status_window;
    logic [31:0] status_values[$];
-@@ -133,6 +137,7 @@ module rawang_tb;
+@@ -133,6 +136,7 @@ module rawang_tb;
               access_count);
      $display("results with norm_sat %0d, range_sat %0d, clamped %0d, void_post %0d", model.status_seen[NORM_SAT],
               model.status_seen[RANGE_SAT], model.status_seen[CLAMPED], model.status_seen[VOID]);
-+    $display("RESULTS reads %0d, on a transfer cycle %0d", results_reads, results_reads_on_transfer);
++    $display("RESULTS reads %0d, between two transfers %0d", results_reads, results_reads_between_transfers);
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -306,6 +311,7 @@ module rawang_tb;
+@@ -306,6 +310,7 @@ module rawang_tb;
            first_result_cycle = cycle;
          last_result_cycle = cycle;
          results_seen++;
@@ -174,50 +173,39 @@ index 75e7d46..3792dbc 100644
        end
        if (model.in_flight() > MOST_IN_FLIGHT)
          error($sformatf("%0d points between the point port and the result port", model.in_flight()));
-@@ -542,8 +548,10 @@ module rawang_tb;
-     read_seen = 0;
-     forever begin
-       @(posedge cfg_clk);
--      if (read_seen == 0)
-+      if (read_seen == 0) begin
-         read_seen = $realtime;
-+        read_seen_cycle = cycle;
-+      end
-       if (epoch != cfg_epoch)
-         return;
-       if (cfg_arready)
-@@ -625,6 +633,21 @@ module rawang_tb;
+@@ -625,6 +630,22 @@ module rawang_tb;
        model.write_apply(address, request.data);
    endfunction
  
-+  // The core takes the count at one edge between the read's first cfg_clk edge and its response, without that
-+  // edge's own transfer. Where every edge that gives the value read carries a transfer, the read landed on one.
-+  function automatic void check_results_read(logic [31:0] data, longint response_cycle);
-+    int edges = model.read_edge_kind(data[15:0], read_seen_cycle, response_cycle);
++  // The handshake's cfg_clk edge follows clk edge handshake_cycle by 0.3 ns, so the last edge that the read counts
++  // is handshake_cycle + 1. A read with transfers at that edge and the next tells a count taken one edge early or
++  // late from the right one.
++  function automatic void check_results_read(logic [31:0] data, longint handshake_cycle);
++    logic [15:0] expected = model.results_read(handshake_cycle);
 +    results_reads++;
-+    if (data[31:16] !== 16'h0 || $isunknown(data) || edges == 0) begin
-+      error($sformatf("read RESULTS: 0x%08h, expected a count from %0d to %0d", data, model.count_at(read_seen_cycle),
-+                      model.count_at(response_cycle)));
-+    end else if (edges == 1) begin
-+      results_reads_on_transfer++;
-+      $display("RESULTS read %0d at edges %0d to %0d landed on a transfer cycle", data, read_seen_cycle,
-+               response_cycle);
++    if (data !== {16'h0, expected}) begin
++      error($sformatf("read RESULTS: 0x%08h, expected %0d, the results sent up to edge %0d (handshake at edge %0d)",
++                      data, expected, handshake_cycle + 1, handshake_cycle));
++    end else if (model.transfer_at(handshake_cycle + 1) && model.transfer_at(handshake_cycle + 2)) begin
++      results_reads_between_transfers++;
++      $display("RESULTS read %0d with its handshake at edge %0d, between transfers at edges %0d and %0d", data,
++               handshake_cycle, handshake_cycle + 1, handshake_cycle + 2);
 +    end
 +  endfunction
 +
    function automatic void judge_read(request_t request, logic [1:0] response, logic [31:0] data, realtime handshake,
                                       realtime response_time, longint handshake_cycle, longint response_cycle);
      logic [1:0] expected;
-@@ -673,6 +696,8 @@ module rawang_tb;
+@@ -673,6 +694,8 @@ module rawang_tb;
        end
        if (data[31:16] !== 16'h0)
          error($sformatf("read USE: 0x%08h has bits above 15", data));
 +    end else if (word == 12'h00c) begin
-+      check_results_read(data, response_cycle);
++      check_results_read(data, handshake_cycle);
      end else if (((data ^ value) & mask) != 0 || $isunknown(data & mask)) begin
        error($sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, data, value));
      end
-@@ -786,7 +811,8 @@ module rawang_tb;
+@@ -786,7 +809,8 @@ module rawang_tb;
      rst_n = 0;
      reset_assert_time.push_back($realtime);
      reset_release_time.push_back(0);
@@ -227,7 +215,7 @@ index 75e7d46..3792dbc 100644
      beat_queue.delete();
      tl_tvalid = 0;
      tl_taken = 0;
-@@ -858,6 +884,14 @@ module rawang_tb;
+@@ -858,6 +882,14 @@ module rawang_tb;
      repeat (cycles) @(posedge clk);
    endtask
  
@@ -242,7 +230,7 @@ index 75e7d46..3792dbc 100644
    task automatic wait_accept();
      longint seen = points_accepted;
      longint start = cycle;
-@@ -896,6 +930,14 @@ module rawang_tb;
+@@ -896,6 +928,14 @@ module rawang_tb;
      set_control(1, set);
    endtask
  
@@ -257,7 +245,7 @@ index 75e7d46..3792dbc 100644
    task automatic make_access_count_odd(bit odd);
      if ((access_count % 2 == 1) != odd)
        read_register(12'h000);
-@@ -912,6 +954,7 @@ module rawang_tb;
+@@ -912,6 +952,7 @@ module rawang_tb;
      $display("FIGURE point_interval %0.2f", interval);
      $display("FIGURE lanes %0d", LANES);
      read_register(12'h008);
@@ -265,7 +253,7 @@ index 75e7d46..3792dbc 100644
    endtask
  
    task automatic run_backpressure();
-@@ -944,6 +987,7 @@ module rawang_tb;
+@@ -944,6 +985,7 @@ module rawang_tb;
        result_stall_left = 1800 + 300 * episode;
        wait_cycles(1800 + 300 * episode);
        read_register(12'h008);
@@ -273,7 +261,7 @@ index 75e7d46..3792dbc 100644
      end
      result_mode = 0;
      wait_drained(60000);
-@@ -1190,6 +1234,7 @@ module rawang_tb;
+@@ -1190,6 +1232,7 @@ module rawang_tb;
      wait_drained();
      read_register(12'h004);
      read_register(12'h008);
@@ -281,7 +269,7 @@ index 75e7d46..3792dbc 100644
    endtask
  
    task automatic run_cfgreset();
-@@ -1285,6 +1330,7 @@ module rawang_tb;
+@@ -1285,6 +1328,7 @@ module rawang_tb;
      queue_points(8, 0, 0, 0);
      wait_drained();
      read_register(12'h008);
@@ -289,7 +277,7 @@ index 75e7d46..3792dbc 100644
    endtask
  
    task automatic run_malformed();
-@@ -1337,7 +1383,7 @@ module rawang_tb;
+@@ -1337,7 +1381,7 @@ module rawang_tb;
    endtask
  
    task automatic run_slverr();
@@ -298,7 +286,7 @@ index 75e7d46..3792dbc 100644
                                    12'h850, 12'h87c, 12'h8d0, 12'hb7c, 12'hc00, 12'hffc};
      logic [3:0] strobes[$] = '{4'b0000, 4'b0111, 4'b1110, 4'b1011, 4'b0001, 4'b1101};
      cfg_ready_mode = 1;
-@@ -1346,6 +1392,7 @@ module rawang_tb;
+@@ -1346,6 +1390,7 @@ module rawang_tb;
      read_register(12'h000);
      read_register(12'h004);
      read_register(12'h008);
@@ -306,7 +294,7 @@ index 75e7d46..3792dbc 100644
      for (int offset = 0; offset <= 'h4c; offset += 4) begin
        read_register(constant_address(0, offset));
        read_register(constant_address(1, offset));
-@@ -1358,6 +1405,10 @@ module rawang_tb;
+@@ -1358,6 +1403,10 @@ module rawang_tb;
      end
      write_register(12'h008, 32'hffffffff);
      read_register(12'h008);
@@ -317,7 +305,7 @@ index 75e7d46..3792dbc 100644
      write_register(12'h004, 32'hffffffc0);
      read_register(12'h004);
      read_register(12'h003);
-@@ -1410,6 +1461,7 @@ module rawang_tb;
+@@ -1410,6 +1459,7 @@ module rawang_tb;
      read_register(12'h004);
      write_register(12'h004, 32'h3);
      read_register(12'h004);
@@ -325,7 +313,7 @@ index 75e7d46..3792dbc 100644
    endtask
  
    // one batch of points on a fresh set and tile; the last point retires the tile
-@@ -1450,6 +1502,108 @@ module rawang_tb;
+@@ -1450,6 +1500,108 @@ module rawang_tb;
      read_register(12'h008);
    endtask
  
@@ -366,7 +354,7 @@ index 75e7d46..3792dbc 100644
 +
 +    // A full result FIFO is released at a different delay after each read starts, so that its results leave on
 +    // consecutive edges while the core takes the read's data.
-+    landed = results_reads_on_transfer;
++    landed = results_reads_between_transfers;
 +    for (int delay = 0; delay < 8; delay++) begin
 +      result_mode = 2;
 +      result_ready_percent = 100;
@@ -384,8 +372,8 @@ index 75e7d46..3792dbc 100644
 +      wait_drained();
 +      result_mode = 0;
 +    end
-+    if (results_reads_on_transfer == landed)
-+      error("no RESULTS read landed on a result transfer");
++    if (results_reads_between_transfers == landed)
++      error("no RESULTS read fell between two result transfers");
 +    check_results_total();
 +
 +    // a core reset in mid-traffic clears the count, and a read in the first cycle after it
@@ -434,19 +422,18 @@ index 75e7d46..3792dbc 100644
    // main sequence
  
    initial begin
-@@ -1479,7 +1633,11 @@ module rawang_tb;
+@@ -1479,7 +1631,10 @@ module rawang_tb;
      first_result_cycle = 0;
      last_result_cycle = 0;
      results_seen = 0;
 +    results_since_reset = 0;
      points_accepted = 0;
-+    read_seen_cycle = 0;
 +    results_reads = 0;
-+    results_reads_on_transfer = 0;
++    results_reads_between_transfers = 0;
      next_request = 0;
      interrupted_slverr = 0;
      write_seen = 0;
-@@ -1547,6 +1705,7 @@ module rawang_tb;
+@@ -1547,6 +1702,7 @@ module rawang_tb;
        "malformed": run_malformed();
        "slverr": run_slverr();
        "edges": run_edges();
@@ -455,7 +442,7 @@ index 75e7d46..3792dbc 100644
      endcase
      wait_drained();
 diff --git a/tb/rpc_model.sv b/tb/rpc_model.sv
-index d6d4da1..2f3318f 100644
+index d6d4da1..5bab355 100644
 --- a/tb/rpc_model.sv
 +++ b/tb/rpc_model.sv
 @@ -59,6 +59,13 @@ package rpc_model_pkg;
@@ -525,7 +512,7 @@ index d6d4da1..2f3318f 100644
        while (first_open < points.size() && points[first_open].done)
          first_open++;
        if (first_open >= points.size()) begin
-@@ -493,6 +512,46 @@ package rpc_model_pkg;
+@@ -493,6 +512,37 @@ package rpc_model_pkg;
        results_checked++;
      endfunction
  
@@ -555,24 +542,15 @@ index d6d4da1..2f3318f 100644
 +      return 0;
 +    endfunction
 +
-+    // Edges from from_cycle to to_cycle at which a read would return count: 0 when there is none, 1 when each of
-+    // them carries a result transfer, 2 otherwise.
-+    function int read_edge_kind(logic [15:0] count, longint from_cycle, longint to_cycle);
-+      int found = 0;
-+      for (longint edge_cycle = from_cycle; edge_cycle <= to_cycle; edge_cycle++) begin
-+        if (count_at(edge_cycle) == count) begin
-+          if (!transfer_at(edge_cycle))
-+            return 2;
-+          found = 1;
-+        end
-+      end
-+      return found;
++    // A RESULTS read counts the transfers at every edge up to and including the first edge after its handshake.
++    function logic [15:0] results_read(longint handshake_cycle);
++      return count_at(handshake_cycle + 2);
 +    endfunction
 +
      // registers
  
      function logic [31:0] status_word();
-@@ -534,7 +593,7 @@ package rpc_model_pkg;
+@@ -534,7 +584,7 @@ package rpc_model_pkg;
        logic [11:0] word = {address[11:2], 2'b00};
        if (word == 12'h000 || word == 12'h004)
          return 2;
@@ -581,7 +559,7 @@ index d6d4da1..2f3318f 100644
          return 1;
        if (constant_address(word, set, offset) || coefficient_address(word, poly, set, term))
          return 3;
-@@ -642,6 +701,8 @@ package rpc_model_pkg;
+@@ -642,6 +692,8 @@ package rpc_model_pkg;
        end else if (word == 12'h008) begin
          data = 32'h0;
          mask = 32'hffff0000;
@@ -668,6 +646,66 @@ index 0000000..1a279fd
 +make_copy write_taken "      access_fault = (wstrb != 4'hF) || !(hit_ctrl || hit_status || hit_constant || hit_coef) || ((hit_constant || hit_coef) && set_locked);" \
 +  "      access_fault = (wstrb != 4'hF) || !(hit_ctrl || hit_status || hit_results || hit_constant || hit_coef) || ((hit_constant || hit_coef) && set_locked);"
 +expect_failure write_taken "not refused"
++
++exit $status
+diff --git a/tests/cases/results_read_edge_faults.sh b/tests/cases/results_read_edge_faults.sh
+new file mode 100644
+index 0000000..c173178
+--- /dev/null
++++ b/tests/cases/results_read_edge_faults.sh
+@@ -0,0 +1,54 @@
++#!/bin/sh
++# The testbench's results run must fail on two copies of config_registers whose RESULTS read takes the count at
++# the wrong clk edge: one that also counts the transfer of the edge that takes the data, as a count taken one
++# edge late would, and one that reloads the read data until the slave collects it.
++# Usage, from the repository root: sh tests/cases/results_read_edge_faults.sh FOLDER
++set -eu
++folder=$1
++status=0
++
++# copy the RTL with one line replaced: $1 name, $2 line, $3 replacement
++make_copy() {
++  mkdir -p "$folder/$1"
++  rm -rf "$folder/$1/rtl"
++  cp -r rtl "$folder/$1/rtl"
++  awk -v old="$2" -v new="$3" '$0 == old { print new; next } { print }' rtl/config_registers.sv \
++    > "$folder/$1/rtl/config_registers.sv"
++  if cmp -s rtl/config_registers.sv "$folder/$1/rtl/config_registers.sv"; then
++    echo "$1: rtl/config_registers.sv has no line '$2'"
++    exit 1
++  fi
++}
++
++# The run is built with the probes, so only the testbench's own verdict and error lines are judged: $1 name.
++expect_failure() {
++  log="$folder/$1/bench/test-results.log"
++  sh tests/unit/probe_bench.sh "$folder/$1/rtl" "$folder/$1/bench" +test=results > "$folder/$1/output.txt" 2>&1 || true
++  if [ ! -s "$log" ]; then
++    cat "$folder/$1/output.txt"
++    echo "$1: the results run left no log"
++    status=1
++  elif ! grep -q "^BENCH FAIL" "$log"; then
++    grep -h "^BENCH\|^RESULTS reads" "$log" || tail -5 "$log"
++    echo "$1: the testbench passed"
++    status=1
++  elif ! grep -q "^BENCH ERROR.*read RESULTS" "$log"; then
++    grep -h "^BENCH" "$log" | head -5
++    echo "$1: the testbench failed, but not on a RESULTS read"
++    status=1
++  else
++    grep -m1 "^BENCH ERROR.*read RESULTS" "$log"
++    grep -h "^BENCH FAIL" "$log"
++    echo "$1: the testbench failed as it must"
++  fi
++}
++
++make_copy same_cycle_counted "      read_value = {16'd0, result_count};" \
++  "      read_value = {16'd0, result_count + 16'(result_transfer)};"
++expect_failure same_cycle_counted
++
++make_copy reloaded_until_taken "    if (state == STATE_DECODE) begin" \
++  "    if (state == STATE_DECODE || state == STATE_ACK) begin"
++expect_failure reloaded_until_taken
 +
 +exit $status
 diff --git a/tests/unit/bench_probes.sv b/tests/unit/bench_probes.sv
@@ -1002,18 +1040,20 @@ index 0000000..89e4867
 +  end
 +endmodule
 diff --git a/tests/unit/run.sh b/tests/unit/run.sh
-index b532c07..08519b3 100755
+index b532c07..9e6a112 100755
 --- a/tests/unit/run.sh
 +++ b/tests/unit/run.sh
-@@ -1,6 +1,6 @@
+@@ -1,7 +1,7 @@
  #!/bin/sh
 -# Unit tests: reference model arithmetic, lookup latency, divider cycle count, the testbench's runs with probes
 -# inside the RTL, and proofs of the evaluator's division hand-off. Builds under build/unit. With the argument
+-# 'cases' the probes and proofs are also run on the faulty copies of tests/cases, where they must fail.
 +# Unit tests: reference model arithmetic, lookup latency, divider cycle count, the RESULTS counter and its wrap,
 +# the testbench's runs with probes inside the RTL, and proofs of the evaluator's division hand-off. Builds under build/unit. With the argument
- # 'cases' the probes and proofs are also run on the faulty copies of tests/cases, where they must fail.
++# 'cases' the probes, the proofs and the testbench's results run are also run on the faulty copies of tests/cases, where they must fail.
  set -e
  cd "$(dirname "$0")/../.."
+ out=build/unit
 @@ -31,6 +31,16 @@ for test in model lookup divider; do
    fi
  done
@@ -1036,7 +1076,7 @@ index b532c07..08519b3 100755
  # the faulty copies
  if [ "${1:-}" = cases ]; then
 -  for case in bench_probes_faults evaluator_proofs_faults; do
-+  for case in bench_probes_faults evaluator_proofs_faults results_counter_faults; do
++  for case in bench_probes_faults evaluator_proofs_faults results_counter_faults results_read_edge_faults; do
      if sh tests/cases/$case.sh $out/cases/$case > $out/$case.log 2>&1; then
        cat $out/$case.log
        echo "$case passed"

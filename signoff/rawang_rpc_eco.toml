@@ -48,6 +48,23 @@ max = 0
 figure = "nets_rerouted"
 max = 1500
 
+# hand-off views of the ECO, kept under handoff/eco1 by make eco-handoff-update
+[[rebuilt]]
+committed = "handoff/eco1/rawang_rpc.lef"
+built = "build/rawang_rpc_eco/views_build/rawang_rpc/handoff/rawang_rpc.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/rawang_rpc_*.lib"
+built = "build/rawang_rpc_eco/views_build/rawang_rpc/handoff/rawang_rpc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/rawang_rpc_*.sdc"
+built = "build/rawang_rpc_eco/views_build/rawang_rpc/handoff/rawang_rpc_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/rawang_rpc_scan.txt"
+built = "build/rawang_rpc_eco/views_build/rawang_rpc/handoff/rawang_rpc_scan.txt"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
