@@ -237,15 +237,17 @@ still rebuilds unchanged. For the chip:
 
 - Nothing changes at the pins: the ports, pin shapes, pin order, outline, keep-out
   and reserved tracks are those of release 1.1, and sign-off's frozen check holds
-  them. The LEF abstract of the ECO differs only where new cells and wires changed
-  the block's antenna figures and obstructions.
+  them. The LEF abstract of the ECO differs from the release's only in three antenna
+  figures of ``scan_en``, whose port net the ECO routed again after the new flops'
+  scan enables moved off it to buffered copies.
 - The scan chains have two more flops each, 682 or 683 flops a chain (5,460 in all),
   with the same ports, the same lockup latch and the same shift protocol. The ECO's
   scan description gives the new lengths.
 - Software can read RESULTS. A write to it returns SLVERR, as for any read-only
   register, and no other register changes.
-- The ECO's views (``make eco-handoff``) replace the release's: GDS, netlist, LEF,
-  Liberty, SPEF and scan description all change, and the SDC files do not.
+- The ECO's views (``make eco-handoff``, kept under ``handoff/eco1``) replace the
+  release's. The GDS, netlist, LEF, Liberty, SPEF and scan description change, and
+  the SDC files do not.
 
 Known limits
 ------------
