@@ -569,27 +569,32 @@ index d6d4da1..5bab355 100644
          data = constant_read(set, offset);
        end else if (coefficient_address(word, poly, set, term)) begin
 diff --git a/tests/cases/bench_probes_faults.sh b/tests/cases/bench_probes_faults.sh
-index 20cd8bd..c5fdb45 100644
+index 20cd8bd..7666e2b 100644
 --- a/tests/cases/bench_probes_faults.sh
 +++ b/tests/cases/bench_probes_faults.sh
-@@ -1,7 +1,7 @@
+@@ -1,7 +1,8 @@
  #!/bin/sh
 -# The probes in the testbench's runs must fail on three copies of the RTL: a tile macro read enable stuck on, a
 -# result FIFO of two entries, so that final points wait in the map queue, and a lookup pipeline of 45 stages, so
 -# that another division lands before a context's height.
-+# The probes in the testbench's runs must fail on four copies of the RTL: a tile macro read enable stuck on, a
++# The probes in the testbench's runs must fail on five copies of the RTL: a tile macro read enable stuck on, a
 +# result FIFO of two entries, so that final points wait in the map queue, a lookup pipeline of 45 stages, so
-+# that another division lands before a context's height, and a RESULTS read that counts its own cycle's transfer.
++# that another division lands before a context's height, a RESULTS read that counts its own cycle's transfer,
++# and access registers that load in every cycle but the capture cycle.
  # Usage, from the repository root: sh tests/cases/bench_probes_faults.sh FOLDER
  set -eu
  folder=$1
-@@ -44,4 +44,8 @@ expect_failure short_fifo +test=backpressure "waiting in the map queue"
+@@ -44,4 +45,12 @@ expect_failure short_fifo +test=backpressure "waiting in the map queue"
  make_copy long_lookup terrain_lookup.sv "  localparam int STAGES = 12;" "  localparam int STAGES = 45;"
  expect_failure long_lookup +test=workload "a division landed"
  
 +make_copy same_cycle_counted config_registers.sv "      read_value = {16'd0, result_count};" \
 +  "      read_value = {16'd0, result_count + 16'(result_transfer)};"
 +expect_failure same_cycle_counted +test=results "RESULTS read took"
++
++make_copy capture_inverted config_registers.sv "    if ((state == STATE_IDLE) && request_sync[1]) begin" \
++  "    if (!((state == STATE_IDLE) && request_sync[1])) begin"
++expect_failure capture_inverted +test=coefaccess "access registers changed outside a capture cycle"
 +
  exit $status
 diff --git a/tests/cases/results_counter_faults.sh b/tests/cases/results_counter_faults.sh
@@ -709,10 +714,10 @@ index 0000000..c173178
 +
 +exit $status
 diff --git a/tests/unit/bench_probes.sv b/tests/unit/bench_probes.sv
-index 9a82451..6c58bb4 100644
+index 9a82451..9791ff7 100644
 --- a/tests/unit/bench_probes.sv
 +++ b/tests/unit/bench_probes.sv
-@@ -65,6 +65,13 @@ module bench_probes;
+@@ -65,6 +65,21 @@ module bench_probes;
    longint heights = 0;
    longint final_points = 0;
  
@@ -723,10 +728,18 @@ index 9a82451..6c58bb4 100644
 +  bit results_due = 0;
 +  logic [15:0] results_expected;
 +
++  // access capture state
++  bit capture_edge = 0;
++  bit capture_seen = 0;
++  logic [11:2] held_address;
++  logic [31:0] held_wdata;
++  logic [3:0] held_wstrb;
++  logic held_write;
++
    function automatic void fail(string text);
      failures++;
      if (failures <= 20)
-@@ -176,11 +183,42 @@ module bench_probes;
+@@ -176,11 +191,66 @@ module bench_probes;
      end
    end
  
@@ -755,6 +768,30 @@ index 9a82451..6c58bb4 100644
 +      fail($sformatf("RESULTS read took %0d, with %0d results sent before its cycle",
 +                     rawang_tb.dut.u_config_registers.access_rdata, results_expected));
 +    results_due = 0;
++  end
++
++  // The access registers are captured once the request is seen, in an idle cycle with request_sync[1] high, and
++  // hold in every other cycle. The condition and the registers are taken before the edge and compared once they
++  // have settled. Reset holds the condition true, so a core reset in mid-access needs no exception.
++  always @(posedge rawang_tb.clk) begin
++    capture_edge = rawang_tb.dut.u_config_registers.state == 2'd0
++                   && rawang_tb.dut.u_config_registers.request_sync[1];
++    held_address = rawang_tb.dut.u_config_registers.address;
++    held_wdata = rawang_tb.dut.u_config_registers.wdata;
++    held_wstrb = rawang_tb.dut.u_config_registers.wstrb;
++    held_write = rawang_tb.dut.u_config_registers.write;
++    capture_seen = 1;
++  end
++
++  always @(negedge rawang_tb.clk) begin
++    if (capture_seen && !capture_edge
++        && (rawang_tb.dut.u_config_registers.address !== held_address
++            || rawang_tb.dut.u_config_registers.wdata !== held_wdata
++            || rawang_tb.dut.u_config_registers.wstrb !== held_wstrb
++            || rawang_tb.dut.u_config_registers.write !== held_write))
++      fail($sformatf("access registers changed outside a capture cycle: address %03h to %03h, wdata %08h to %08h",
++                     held_address, rawang_tb.dut.u_config_registers.address, held_wdata,
++                     rawang_tb.dut.u_config_registers.wdata));
 +  end
 +
    final begin
