@@ -15,3 +15,19 @@ rawang_rpc,setup_slack_ns,0.941343
 rawang_rpc,synth_cells,45100
 rawang_rpc,timed_endpoints,25796
 rawang_rpc,wire_length_um,2.62512e+06
+rawang_rpc_eco,bench_lanes,2
+rawang_rpc_eco,bench_point_interval,155.97
+rawang_rpc_eco,cell_area_um2,766286
+rawang_rpc_eco,core_area_um2,2.18379e+06
+rawang_rpc_eco,die_area_um2,2.22992e+06
+rawang_rpc_eco,excepted_endpoints,44
+rawang_rpc_eco,exceptions,10
+rawang_rpc_eco,hold_slack_ns,0.050156
+rawang_rpc_eco,lane_cycles_per_point,311.94
+rawang_rpc_eco,max_delays_ns,20
+rawang_rpc_eco,period_ns,8.333
+rawang_rpc_eco,power_mw,33.714
+rawang_rpc_eco,setup_slack_ns,0.858367
+rawang_rpc_eco,synth_cells,45281
+rawang_rpc_eco,timed_endpoints,25892
+rawang_rpc_eco,wire_length_um,2.64031e+06
