@@ -121,6 +121,14 @@ otherwise. Area is standard-cell area without fill.
      - 0 (global route)
      - 0
      - 764,436
+   * - :doc:`eco1`, first run
+     - ECO 1 copying the whole new cone, on a copy of the release 1.0 database
+     - routed and filled; full sign-off FAIL (bench without the testbench patch, nets rerouted 1,983 over the goal of 1,500)
+     - +0.194 (sign-off)
+     - +0.057 (sign-off, shift)
+     - n/a
+     - 0
+     - not recorded
    * - :doc:`eco1_rectification`
      - ECO 1 by rectification on the routed database of release 1.1
      - routed and filled; sign-off frozen, goals, slack, bench, placement and clocks
@@ -128,4 +136,12 @@ otherwise. Area is standard-cell area without fill.
      - +0.047 (sign-off, shift)
      - n/a
      - 0 router markers
+     - 766,286
+   * - :doc:`release12`, eco1 and rel3
+     - ECO 1 rebuilt from a clean checkout of ``9420aaa`` on the release 1.1 database
+     - full sign-off of the ECO's configuration with ``--record``, then ``--release``
+     - +0.858 (sign-off)
+     - +0.081 (sign-off; shift +0.050)
+     - n/a
+     - 0
      - 766,286

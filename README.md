@@ -51,9 +51,10 @@ commit `a489825`, which adds only full4's record to `348f15b`. Own checks are th
 
 ## Status
 
-Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2`, and the
-project's own checks (`make own-checks`) pass. The RTL is frozen as of commit
-`26be15f`, and was not changed for this release.
+Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2` (release 1.1)
+and on runs `eco1` and `rel3` (ECO 1, release 1.2), and the project's own checks
+(`make own-checks`, `make eco-checks`) pass. The frozen RTL is that of commit
+`26be15f`; ECO 1 changes it only through its patch in `eco/`.
 
 Open, and listed here because no check fails on them:
 
@@ -87,6 +88,44 @@ Open, and listed here because no check fails on them:
   the repository, which keeps no layout data; `handoff/MANIFEST` gives their sums,
   and each rebuilds to its sum from the commit that MANIFEST names.
 - No chip-level router or timer has read the hand-off views.
+- ECO 1: mutant 110 of the ECO's draw (the access capture condition inverted) survives
+  sign-off's bench, because the slave holds its access registers through every access
+  and no port can show it; a probe in the patched unit tests catches it. The ECO's new
+  flops hang on clock leaves whose sinks lie up to 403 um away, since nearer leaves were
+  full or outside the arrival window. The patch script's own proof has no failing case;
+  the equivalence check of the ECO netlist stands behind it. CI does not run the ECO.
+
+## Release 1.2: ECO 1, the RESULTS register
+
+Release 1.2 adds a read-only register, RESULTS at 0x00C, which counts the results sent
+on the result stream since the last core reset, so that software can follow the
+block's progress. It is the block's first functional ECO: the frozen RTL and scripts
+of release 1.1 stay as they are and `make` still rebuilds the 1.1 database byte for
+byte, while `make eco` applies the patch in `eco/` (RTL, testbench, unit tests and
+interface text) to a copy of the sources, derives the functional patch and runs
+`flow/eco.tcl` on the routed database ([runs/eco1.rst](runs/eco1.rst)). Its sign-off
+configuration, `signoff/rawang_rpc_eco.toml`, includes the same locked limits, freezes
+ports, pins, pin order, outline, placement and clock tree against the 1.1 database,
+and sets its own goals. Release 1.2 is commit `84f5250`, on which the release run `rel3`
+(`signoff run --release` on the ECO's configuration) passed; later commits add only
+documentation. Figures from run `eco1` ([runs/release12.rst](runs/release12.rst)):
+
+| ECO target | goal or limit | measured | run |
+|---|---|---|---|
+| cells added | at most 650 (set from the first patch estimate) | 98 (88 of the patch, 10 of repair) | eco1 |
+| cells moved | 0 | 0 | eco1 |
+| nets rerouted | at most 1,500 | 203 | eco1 |
+| ports, pins, pin order, outline, clock tree but the new sinks | unchanged | unchanged (frozen 7 of 7) | eco1 |
+| setup at the slow corner | slack >= 0 | +0.858 ns | eco1 |
+| hold at the fast corner, func and shift | slack >= 0 | +0.081 ns, +0.050 ns | eco1 |
+| DRC, LVS | no marker | 0 markers, LVS clean | eco1 |
+| equivalence of the ECO netlist with the patched RTL | proved | EQUIVALENT | `make eco-equiv` |
+| scan | eight chains, lengths within one flop | 8 chains of 682 to 683 flops | `make eco-scan-sim` |
+| manufacturability rules | all six figures 0 | 0 | `make eco-check-rules` |
+| hand-off views of the ECO | within 20 ps of the block | 2.1 ps worst (func), 4.4 ps (shift) | `make eco-view-checks` |
+
+The ECO's views are kept under `handoff/eco1`. Nothing changes at the pins; the scan
+chains are two flops longer each ([doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.1
 
@@ -139,7 +178,8 @@ sign-off checks that each equals the one rebuilt from the checkout, and
 The flow needs the installed tools that [tools/README.rst](tools/README.rst) names
 (synthesis, the router, the simulator and the equivalence checker), OpenROAD, OpenSTA
 and KLayout for pictures, the model check and the GDS merge, Verilator, SymbiYosys for
-the unit proofs, the IHP SG13G2 kit in `$PDK_ROOT`, and the installed sign-off command
+the unit proofs, ABC for the ECO's patch, `patch`, the IHP SG13G2 kit in `$PDK_ROOT`, and the
+installed sign-off command
 `signoff`, which is the project's sign-off; only its SIGNOFF PASS signs the block off.
 
 | command | what it does |
@@ -149,7 +189,9 @@ the unit proofs, the IHP SG13G2 kit in `$PDK_ROOT`, and the installed sign-off c
 | `make finish gds` | clock trees, routing, finishing and the merged GDS |
 | `make handoff` | GDS, LEF, Liberty of both modes, netlist, SPEF, the SDCs and the scan description, with their MANIFEST |
 | `make handoff-update` | copies the text views and MANIFEST into `handoff/` |
-| `make signoff` | the whole sign-off, then the project's own checks |
+| `make eco` | ECO 1 on the routed database: patched copy, its synthesis, the functional patch, `flow/eco.tcl`, GDS and the ECO's own checks |
+| `make eco-handoff`, `make eco-handoff-update` | the ECO's hand-off views, and their copy into `handoff/eco1` |
+| `make signoff` | the release's sign-off and own checks, then ECO 1 and its sign-off |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls. Results go to `build/`, which
