@@ -53,30 +53,30 @@ Sign-off
 Run ``eco1`` (``signoff run signoff/rawang_rpc_eco.toml --record`` on the clean rebuild) is
 in :doc:`release12`. The frozen check and the goals read:
 
-=========================  ===========  ======
-figure                     goal         ECO 1
-=========================  ===========  ======
-cells added                at most 650  98
-cells removed              none set     0
-cells moved                0            0
-nets rerouted              at most 1500 203
-=========================  ===========  ======
+=========================  =============  ======
+figure                     goal           ECO 1
+=========================  =============  ======
+cells added                at most 650    98
+cells removed              none set       0
+cells moved                0              0
+nets rerouted              at most 1500   203
+=========================  =============  ======
 
-=========================  ==================  ==================
-sign-off figure            release 1.1 (full4) ECO 1 (eco1)
-=========================  ==================  ==================
-setup, func, slow          +0.941 ns           +0.858 ns
-hold, func, fast           +0.085 ns           +0.081 ns
-hold, func, slow           +0.306 ns           +0.306 ns
-setup, shift, slow         +18.692 ns          +18.625 ns
-hold, shift, fast          +0.079 ns           +0.050 ns
-port skew (func, clk)      0.081 ns            0.128 ns
-port skew (shift, clk)     0.177 ns            0.176 ns
-registers                  5,444               5,460
-placed cells               50,965              51,063
-cell area                  764,436 um2         766,286 um2
-power (workload, typical)  33.57 mW            33.71 mW
-=========================  ==================  ==================
+=========================  ====================  ==================
+sign-off figure            release 1.1 (full4)   ECO 1 (eco1)
+=========================  ====================  ==================
+setup, func, slow          +0.941 ns             +0.858 ns
+hold, func, fast           +0.085 ns             +0.081 ns
+hold, func, slow           +0.306 ns             +0.306 ns
+setup, shift, slow         +18.692 ns            +18.625 ns
+hold, shift, fast          +0.079 ns             +0.050 ns
+port skew (func, clk)      0.081 ns              0.128 ns
+port skew (shift, clk)     0.177 ns              0.176 ns
+registers                  5,444                 5,460
+placed cells               50,965                51,063
+cell area                  764,436 um2           766,286 um2
+power (workload, typical)  33.57 mW              33.71 mW
+=========================  ====================  ==================
 
 The worst setup path now runs from ``rs_tready`` into ``result_count[15]`` through the incrementer,
 and the worst shift hold path from ``scan_in[4]`` into the scan input of ``result_count[11]``, which

@@ -55,24 +55,24 @@ and caught in rel2 (:doc:`release11`), and the ECO's checks use the same scripts
 Figures of eco1
 ---------------
 
-=========================  ==================  ==================
-figure                     release 1.1 (full4) ECO 1 (eco1)
-=========================  ==================  ==================
-cells added, moved         n/a                 98, 0
-nets rerouted              n/a                 203
-setup, func, slow          +0.941 ns           +0.858 ns
-hold, func, fast           +0.085 ns           +0.081 ns
-setup, shift, slow         +18.692 ns          +18.625 ns
-hold, shift, fast          +0.079 ns           +0.050 ns
-port skew, func, slow      0.081 ns            0.128 ns
-registers                  5,444               5,460
-placed cells               50,965              51,063
-IR drop, worse rail        0.487%              0.487%
-power (workload, typical)  33.57 mW            33.71 mW
-mutants caught (all)       93.3%               93.3%
-mutants caught (control)   90.0%               85.0%
-DRC markers                0                   0
-=========================  ==================  ==================
+=========================  ====================  ==================
+figure                     release 1.1 (full4)   ECO 1 (eco1)
+=========================  ====================  ==================
+cells added, moved         n/a                   98, 0
+nets rerouted              n/a                   203
+setup, func, slow          +0.941 ns             +0.858 ns
+hold, func, fast           +0.085 ns             +0.081 ns
+setup, shift, slow         +18.692 ns            +18.625 ns
+hold, shift, fast          +0.079 ns             +0.050 ns
+port skew, func, slow      0.081 ns              0.128 ns
+registers                  5,444                 5,460
+placed cells               50,965                51,063
+IR drop, worse rail        0.487%                0.487%
+power (workload, typical)  33.57 mW              33.71 mW
+mutants caught (all)       93.3%                 93.3%
+mutants caught (control)   90.0%                 85.0%
+DRC markers                0                     0
+=========================  ====================  ==================
 
 The control mutants of the ECO's draw leave 99, 100 and 110 alive, and the whole draw
 10 (``drain_set_q``) and 19 as well; :doc:`mutants` covers the first four and
