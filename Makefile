@@ -13,15 +13,25 @@
 TOP := rawang_rpc
 BUILD ?= build
 THREADS ?= 4
-D := $(BUILD)/$(TOP)
+
+# A derivative (VARIANT=compact) lays out the patched sources of the ECO afresh, with the settings of
+# flow/variants/$(VARIANT).tcl over flow/settings.tcl, in a build folder and sign-off level of its own.
+VARIANT ?=
+LEVEL := $(TOP)$(if $(VARIANT),_$(VARIANT))
+VARIANT_SETTINGS := $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
+export FLOW_VARIANT := $(VARIANT)
+D := $(BUILD)/$(LEVEL)
 
 include tools/tools.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(LEVEL).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO := $(BUILD)/$(TOP)_eco
+ECO_SRC := $(ECO)/src
+FROZEN_D := $(BUILD)/$(TOP)
 
 # Empty builds the lane count of the package.
 LANES ?=
@@ -56,6 +66,15 @@ hashes = sha256sum $(1)
 # synthesis
 synth: $(D)/synth/$(TOP).v
 
+ifneq ($(VARIANT),)
+# A derivative takes the netlist of the patched sources as the ECO synthesizes them.
+$(D)/synth/$(TOP).v: $(ECO)/synth/$(TOP).v
+	@rm -rf $(D)/synth
+	@mkdir -p $(D)
+	@cp -r $(ECO)/synth $(D)/synth
+	@echo "synthesis of $(LEVEL): the patched sources' netlist"
+	@cat $(D)/synth/summary.txt
+else
 $(D)/synth.inputs: FORCE
 	$(call stamp,$(call hashes,$(RTL) $(SDC) $(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
 
@@ -66,6 +85,7 @@ $(D)/synth/$(TOP).v: $(D)/synth.inputs
 	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(D)/synth SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(LANES) \
 	    $(SYNTH_RUN) > $(D)/synth.log 2>&1 || { tail -30 $(D)/synth.log; exit 1; }
 	@cat $(D)/synth/summary.txt
+endif
 
 # slow-corner timing of the netlist, with ideal clocks and no wires
 synth-timing: $(D)/synth/timing.txt
@@ -77,7 +97,7 @@ $(D)/synth/timing.txt: $(D)/synth/$(TOP).v scripts/netlist_timing.tcl $(SDC)
 # layout stages: $(1) stage, $(2) the stage before it
 define layout_stage
 $(D)/$(1).inputs: $(if $(2),$(D)/$(2).odb,$(D)/synth/$(TOP).v) FORCE
-	$$(call stamp,$$(call hashes,flow/$(1).tcl $(FLOW_HELPERS) $(SDC) $(SDC_SHIFT) $(if $(2),$(D)/$(2).odb,$(D)/synth/$(TOP).v)); echo '$$(PNR)'; $$(PNR_VERSION))
+	$$(call stamp,$$(call hashes,flow/$(1).tcl $(FLOW_HELPERS) $(VARIANT_SETTINGS) $(SDC) $(SDC_SHIFT) $(if $(2),$(D)/$(2).odb,$(D)/synth/$(TOP).v)); echo '$$(PNR)'; $$(PNR_VERSION))
 
 $(D)/$(1).odb: $(D)/$(1).inputs
 	@mkdir -p $(D)/logs $(D)/reports/$(1)
@@ -521,8 +541,6 @@ unit-cases:
 # The frozen sources are copied, the patches in eco/ applied to the copy, and the copy synthesized as the frozen
 # design was. The functional patch between the two netlists is then applied by flow/eco.tcl to the released
 # routed database, which stays as make builds it.
-ECO := $(BUILD)/$(TOP)_eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests doc constraints design.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -569,10 +587,10 @@ ECO_LIBERTY := $(SLOW_LIBS)
 
 eco-patch: $(ECO)/patch.txt
 
-$(ECO)/patch.txt: $(ECO)/synth/$(TOP).v $(D)/synth/$(TOP).v $(D)/finish.odb scripts/eco_patch.py
+$(ECO)/patch.txt: $(ECO)/synth/$(TOP).v $(FROZEN_D)/synth/$(TOP).v $(FROZEN_D)/finish.odb scripts/eco_patch.py
 	@mkdir -p $(ECO)/logs
-	@python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --frozen $(D)/synth/$(TOP).v --patched $(ECO)/synth/$(TOP).v \
-	    --routed $(D)/finish.v --prefix $(ECO_PREFIX) --patch $@.new --report $(ECO)/patch_report.txt --work $(ECO)/sweep \
+	@python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --frozen $(FROZEN_D)/synth/$(TOP).v --patched $(ECO)/synth/$(TOP).v \
+	    --routed $(FROZEN_D)/finish.v --prefix $(ECO_PREFIX) --patch $@.new --report $(ECO)/patch_report.txt --work $(ECO)/sweep \
 	    > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -v '^eco_patch: changed pins' $(ECO)/logs/patch.log
@@ -580,13 +598,13 @@ $(ECO)/patch.txt: $(ECO)/synth/$(TOP).v $(D)/synth/$(TOP).v $(D)/finish.odb scri
 # the patch applied to the released routed database by flow/eco.tcl
 eco-layout: $(ECO)/eco.odb
 
-$(ECO)/eco.inputs: $(ECO)/patch.txt $(D)/finish.odb FORCE
-	$(call stamp,$(call hashes,flow/eco.tcl $(FLOW_HELPERS) $(ECO_SDC) $(ECO_SDC_SHIFT) $(D)/finish.odb $(ECO)/patch.txt); echo '$(PNR) $(ECO_PREFIX)'; $(PNR_VERSION))
+$(ECO)/eco.inputs: $(ECO)/patch.txt $(FROZEN_D)/finish.odb FORCE
+	$(call stamp,$(call hashes,flow/eco.tcl $(FLOW_HELPERS) $(ECO_SDC) $(ECO_SDC_SHIFT) $(FROZEN_D)/finish.odb $(ECO)/patch.txt); echo '$(PNR) $(ECO_PREFIX)'; $(PNR_VERSION))
 
 $(ECO)/eco.odb: $(ECO)/eco.inputs
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@echo "ECO on $(D)/finish.odb"
-	@FLOW_SDC=$(ECO_SDC) FLOW_SDC_SHIFT=$(ECO_SDC_SHIFT) FLOW_IN=$(D)/finish.odb FLOW_OUT=$@ FLOW_REPORTS=$(ECO)/reports \
+	@echo "ECO on $(FROZEN_D)/finish.odb"
+	@FLOW_SDC=$(ECO_SDC) FLOW_SDC_SHIFT=$(ECO_SDC_SHIFT) FLOW_IN=$(FROZEN_D)/finish.odb FLOW_OUT=$@ FLOW_REPORTS=$(ECO)/reports \
 	    ECO_PATCH=$(ECO)/patch.txt ECO_PREFIX=$(ECO_PREFIX) \
 	    $(PNR) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; rm -f $@; exit 1; }
 	@test -s $@ && test -s $(ECO)/eco.def || { echo "flow/eco.tcl wrote no $@ and DEF"; rm -f $@; exit 1; }

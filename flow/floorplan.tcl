@@ -82,15 +82,22 @@ proc free_area {height} {
         * ($keepout_height_fraction * $height - $core_margin_y)}]
     return [expr {$core - $keepout - $macro_area}]
 }
-set needed [expr {$cell_area / $core_utilization}]
-set low 100.0
-set high 20000.0
-while {$high - $low > 0.01} {
-    set middle [expr {($low + $high) / 2.0}]
-    if {[free_area $middle] < $needed} { set low $middle } else { set high $middle }
+if {$outline_area eq ""} {
+    set needed [expr {$cell_area / $core_utilization}]
+    set low 100.0
+    set high 20000.0
+    while {$high - $low > 0.01} {
+        set middle [expr {($low + $high) / 2.0}]
+        if {[free_area $middle] < $needed} { set low $middle } else { set high $middle }
+    }
+    set core_width [expr {ceil(($outline_aspect * $high - 2 * $core_margin_x) / $site_width) * $site_width}]
+    set core_height [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
+} else {
+    set high [expr {sqrt($outline_area / $outline_aspect)}]
+    set core_height [expr {floor(($high - 2 * $core_margin_y) / $row_height + 1e-6) * $row_height}]
+    set core_width [expr {floor(($outline_aspect * ($core_height + 2 * $core_margin_y) - 2 * $core_margin_x) \
+        / $site_width + 1e-6) * $site_width}]
 }
-set core_width [expr {ceil(($outline_aspect * $high - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
@@ -207,7 +214,11 @@ foreach bank $north_pairs {
 set south_pin_edge [snap_up [expr {$core_y0 + $tile_height}] $core_y0 $row_height]
 place_pair $corner_pair $core_x0 [expr {$south_pin_edge + $channel_pitch}]
 
-set coef_x [snap_down [expr {($core_x0 + $core_x1 - $coef_width) / 2.0}] $core_x0 $site_width]
+if {$coef_stack_place eq "east"} {
+    set coef_x [snap_down [expr {$core_x1 - $coef_width}] $core_x0 $site_width]
+} else {
+    set coef_x [snap_down [expr {($core_x0 + $core_x1 - $coef_width) / 2.0}] $core_x0 $site_width]
+}
 set coef_x_min [snap_up [expr {$core_x0 + $tile_width + $coef_clearance}] $core_x0 $site_width]
 if {$coef_x < $coef_x_min} { set coef_x $coef_x_min }
 set coef_pin_edge [snap_up [expr {$core_y0 + $coef_height}] $core_y0 $row_height]
@@ -278,6 +289,16 @@ dict for {bank slots} $tile_macros {
         [expr {$x1 - $mouth_depth}] [expr {$y1 - $band}]]
 }
 
+# Where slots are narrow, a partial blockage caps their cell density, so that their vertical tracks
+# stay with the routes of the pairs beside them.
+if {$slot_max_density ne ""} {
+    set north_boxes [lmap bank $north_pairs {[[dict get $tile_macros $bank $lower_slot] getBBox]}]
+    foreach west_box [lrange $north_boxes 0 end-1] east_box [lrange $north_boxes 1 end] {
+        create_blockage -region [list [to_um [$west_box xMax]] [to_um [$west_box yMin]] [to_um [$east_box xMin]] $core_y1] \
+            -max_density $slot_max_density
+    }
+}
+
 # Routes between the lane channel and the middle band turn around the ends of the upper
 # coefficient macro. The neck between pair 3 and the stack, the strip of the same width beside
 # the stack's east end and a square of that width above each top corner are kept free of logic,
@@ -289,15 +310,20 @@ set stack_x0 [to_um [$stack_top xMin]]
 set stack_x1 [to_um [$stack_top xMax]]
 set stack_y1 [to_um [$stack_top yMax]]
 set neck [expr {$stack_x0 - [to_um [$pair_macro xMax]]}]
-create_blockage -soft -region [list [to_um [$pair_macro xMax]] [to_um [$pair_macro yMin]] $stack_x0 $stack_y1]
-create_blockage -soft -region [list $stack_x1 [to_um [$stack_top yMin]] [expr {$stack_x1 + $neck}] $stack_y1]
-foreach corner_x [list $stack_x0 $stack_x1] {
-    create_blockage -soft -region [list [expr {$corner_x - $neck}] $stack_y1 [expr {$corner_x + $neck}] [expr {$stack_y1 + $neck}]]
+if {$neck_blockages} {
+    create_blockage -soft -region [list [to_um [$pair_macro xMax]] [to_um [$pair_macro yMin]] $stack_x0 $stack_y1]
+    create_blockage -soft -region [list $stack_x1 [to_um [$stack_top yMin]] [expr {$stack_x1 + $neck}] $stack_y1]
+    foreach corner_x [list $stack_x0 $stack_x1] {
+        create_blockage -soft -region [list [expr {$corner_x - $neck}] $stack_y1 [expr {$corner_x + $neck}] [expr {$stack_y1 + $neck}]]
+    }
 }
 set lane_y0 [to_um [$stack_bottom yMax]]
 set lane_y1 [to_um [$stack_top yMin]]
 create_blockage -soft -region [list $stack_x0 $lane_y0 [expr {$stack_x0 + $mouth_depth}] $lane_y1]
-create_blockage -soft -region [list [expr {$stack_x1 - $mouth_depth}] $lane_y0 $stack_x1 $lane_y1]
+# A stack flush with the core edge has no east mouth.
+if {$core_x1 - $stack_x1 >= $macro_halo} {
+    create_blockage -soft -region [list [expr {$stack_x1 - $mouth_depth}] $lane_y0 $stack_x1 $lane_y1]
+}
 puts [format "floorplan: neck of %.2f um beside both ends of the coefficient stack" $neck]
 
 # pins: each group in the longest stretch of its edge that no macro or keep-out faces

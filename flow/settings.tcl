@@ -20,8 +20,11 @@ set site_name CoreSite
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan: outline and keep-out
+# With no outline area the outline is sized from the utilization, else it is the largest 3:2 outline on
+# the row and site grids within that area.
 set core_utilization 0.52
 set outline_aspect 1.5
+set outline_area {}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set keepout_width_fraction 0.15
@@ -33,13 +36,19 @@ set coef_pattern {u_coef_(\d)}
 set north_pairs {0 1 2}
 set corner_pair 3
 set upper_slot 0
+# centre of the south edge, or flush with the east edge of the core
+set coef_stack_place centre
 # Channels run between pin edges and are rounded up to whole rows.
 set pair_channel 80.0
 set lane_channel 250.0
 set slot_min 40.0
+# highest cell density in the slots, in percent, or none
+set slot_max_density {}
 set coef_clearance 40.0
 set macro_halo 10.0
 set mouth_depth 20.0
+# soft blockages over the neck between pair 3 and the coefficient stack, and around the stack's ends
+set neck_blockages 1
 # Seven rows along each pin edge hold a pair's tile logic (about 9,000 um2) at 45%.
 set pin_band_rows 7
 
@@ -96,3 +105,8 @@ set scan_chain_count 8
 set scan_chain_spread 0.02
 set scan_swap_script scan_swap.tcl
 set scan_stitch_script scan_stitch.tcl
+
+# A derivative's settings file in flow/variants/ overrides these.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] variants $::env(FLOW_VARIANT).tcl]
+}

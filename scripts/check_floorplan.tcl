@@ -3,7 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 
-# targets of the plan
+# targets of the plan, and of the compact derivative where FLOW_VARIANT names it
 set targets {
     core_utilization        0.52
     outline_aspect          1.5
@@ -21,6 +21,19 @@ set targets {
     scan_chain_count        8
 }
 set utilization_margin {0.02 0.06}
+set outline_area_max {}
+set target_stack_place centre
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+switch -- $variant {
+    "" {}
+    compact {
+        dict set targets core_utilization 0.68
+        set utilization_margin {0.02 0.02}
+        set outline_area_max 1900000.0
+        set target_stack_place east
+    }
+    default { error "check_floorplan: no targets for the variant $variant" }
+}
 set target_pin_sides {
     west       {pt_* tl_*}
     east       {rs_*}
@@ -109,6 +122,10 @@ proc grow {box left bottom right top} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {abs($aspect / $outline_aspect - 1) < 0.01} [format "outline %.2f x %.2f um, aspect %.3f" \
     [um [$die dx]] [um [$die dy]] $aspect]
+if {$outline_area_max ne ""} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    expect {$die_area <= $outline_area_max} [format "die area %.0f um2, at most %.0f" $die_area $outline_area_max]
+}
 
 # keep-out as the plan sizes it, from the outline
 set keepout [list [expr {round([$die xMax] - $keepout_width_fraction * [$die dx])}] \
@@ -372,6 +389,14 @@ if {[dict size $tiles] == 4 && [dict size $coefs] == 2} {
     set coef_box [$coef_lower getBBox]
     expect {[$coef_box yMin] - [$core yMin] < $row_height && [$coef_box xMin] - $corner_x1 >= round($coef_clearance * $dbu)} \
         [format "coefficient stack on the south edge, %.2f um east of tile pair %s" [um [expr {[$coef_box xMin] - $corner_x1}]] $corner_pair]
+    if {$target_stack_place eq "east"} {
+        expect {[$core xMax] - [$coef_box xMax] < $site_width} \
+            [format "coefficient stack flush with the core's east edge (%.2f um from it)" [um [expr {[$core xMax] - [$coef_box xMax]}]]]
+    } else {
+        set middle [expr {([$coef_box xMin] + [$coef_box xMax]) / 2.0 - ([$core xMin] + [$core xMax]) / 2.0}]
+        expect {abs($middle) < 2 * $site_width || [$coef_box xMin] - $corner_x1 < round($coef_clearance * $dbu) + $site_width} \
+            [format "coefficient stack centred on the south edge (%.2f um off the centre)" [um $middle]]
+    }
 }
 
 # halos: no cell within macro_halo of a macro edge without pins
@@ -396,8 +421,12 @@ expect {[llength $in_halo] == 0} "no cell in a macro halo ([llength $in_halo]: [
 
 # pins: side, layer, spacing, and never facing a macro
 set coef_east 0
+set coef_west [$die xMax]
 foreach inst $macros {
-    if {[regexp $coef_pattern [$inst getName]]} { set coef_east [expr {max($coef_east, [[$inst getBBox] xMax])}] }
+    if {[regexp $coef_pattern [$inst getName]]} {
+        set coef_east [expr {max($coef_east, [[$inst getBBox] xMax])}]
+        set coef_west [expr {min($coef_west, [[$inst getBBox] xMin])}]
+    }
 }
 set reach_x [expr {[$core xMin] - [$die xMin] + $halo}]
 set reach_y [expr {[$core yMin] - [$die yMin] + $halo}]
@@ -449,7 +478,12 @@ foreach bterm [$block getBTerms] {
     }
     set wanted [dict get {west west east east south_east south} $group]
     if {$edge ne $wanted} { lappend pin_faults "$name on the $edge edge, not $wanted" }
-    if {$group eq "south_east" && $x0 <= $coef_east} { lappend pin_faults "$name west of the coefficient stack's east end" }
+    if {$group eq "south_east" && $target_stack_place eq "centre" && $x0 <= $coef_east} {
+        lappend pin_faults "$name west of the coefficient stack's east end"
+    }
+    if {$group eq "south_east" && $target_stack_place eq "east" && $x0 >= $coef_west} {
+        lappend pin_faults "$name east of the coefficient stack's west end"
+    }
     if {$layer ni $target_pin_layers} { lappend pin_faults "$name on $layer" }
     if {$layer eq "Metal4"} {
         set step [expr {round($track_pitch_x * $dbu)}]
