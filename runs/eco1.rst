@@ -47,6 +47,13 @@ The goals were set before the first run from the first, whole-cone patch: 473 pa
 100 from repair give at most 650 cells added, no start cell may move, and about 1,350 nets whose pins
 change give at most 1,500 nets rerouted.
 
+Those goals would still pass a rebuild that added six times the cells of the released patch. For
+release 1.3 they were set again from the released figures: at most 125 cells added and 255 nets
+rerouted, a quarter over 98 and 203. The rebuild repeats the ECO exactly at the pinned thread count,
+so the margin only covers a new router version, which may double the 10 repair buffers and their
+nets. The whole-cone patch (1,983 nets rerouted) fails the new goals, and so would a patch of twice
+the size.
+
 Sign-off
 --------
 

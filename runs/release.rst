@@ -36,5 +36,5 @@ trunk net carries the rule and lies on Metal4 and Metal5, but does not measure t
 spacing.
 
 DRC took 447 s here against 1,239 s in full3, where the CI run and the own checks
-shared the machine. The commit tagged ``v1.0`` adds only documentation and this
-record to ``c3dc38f``.
+shared the machine. Release 1.0 is commit ``0b0149a``, which adds only documentation
+and this record to ``c3dc38f``.

@@ -34,11 +34,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 1 adds the RESULTS register, and its read path beside the existing read logic"
 except = ["u_config_registers.result_count*"]
 
-# Targets of the ECO, set from the patch before the first run: 473 cells of the patch and about 100 buffers
-# and delay cells of repair, no start cell moved, and about 1,350 nets routed again (those whose pins change).
+# Targets of the ECO, from the released patch (eco1): 88 patch cells and 10 repair buffers added, no start
+# cell moved, 203 nets routed again. The rebuild repeats these exactly at the pinned thread count, so the
+# margin only has to cover a new router version: a quarter over each figure, which takes twice the repair
+# buffers and their nets, while the first whole-cone patch (1,983 nets rerouted) or a patch twice the
+# size fails.
 [[goal]]
 figure = "cells_added"
-max = 650
+max = 125
 
 [[goal]]
 figure = "cells_moved"
@@ -46,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 255
 
 # hand-off views of the ECO, kept under handoff/eco1 by make eco-handoff-update
 [[rebuilt]]
