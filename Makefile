@@ -33,6 +33,17 @@ ECO := $(BUILD)/$(TOP)_eco
 ECO_SRC := $(ECO)/src
 FROZEN_D := $(BUILD)/$(TOP)
 
+# sources of the level: the frozen ones, or for a derivative the ECO's patched copy
+ifneq ($(VARIANT),)
+LEVEL_SOURCES := $(ECO_SRC)/design.json
+LEVEL_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+LEVEL_RTL_DIR := $(ECO_SRC)/rtl
+else
+LEVEL_SOURCES :=
+LEVEL_RTL = $(RTL)
+LEVEL_RTL_DIR :=
+endif
+
 # Empty builds the lane count of the package.
 LANES ?=
 
@@ -44,7 +55,8 @@ STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
-CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case
+CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case \
+    compact-place compact-check compact-signoff-early
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
@@ -150,19 +162,19 @@ unit:
 	@sh tests/unit/run.sh
 
 # four-state simulation: no control output unknown after reset
-reset-xcheck:
-	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck
+reset-xcheck: $(LEVEL_SOURCES)
+	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck $(LEVEL_RTL_DIR)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(D)/equiv/passed
 
-$(D)/equiv.inputs: $(PLACED).v FORCE
-	$(call stamp,$(call hashes,$(RTL) $(PLACED).v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
+$(D)/equiv.inputs: $(PLACED).v $(LEVEL_SOURCES) FORCE
+	$(call stamp,$(call hashes,$(LEVEL_RTL) $(PLACED).v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
 
 $(D)/equiv/passed: $(D)/equiv.inputs
 	@rm -rf $(D)/equiv
 	@mkdir -p $(D)/equiv/in
-	@$(call EQUIV_REFERENCE,$(D)/equiv/in,$(RTL)) > $(D)/equiv/reference.log 2>&1 || { tail -20 $(D)/equiv/reference.log; exit 1; }
+	@$(call EQUIV_REFERENCE,$(D)/equiv/in,$(LEVEL_RTL)) > $(D)/equiv/reference.log 2>&1 || { tail -20 $(D)/equiv/reference.log; exit 1; }
 	@$(call EQUIV_NETLIST,$(PLACED).v,$(D)/equiv/in/net.v)
 	@cp -r $(D)/synth/stages $(D)/equiv/in/stages
 	@$(call EQUIV_JOB_FILE,$(D)/equiv)
@@ -179,9 +191,11 @@ signoff-early: $(PLACED).odb
 signoff-ci: signoff-function signoff-early
 
 # The project's own checks of what sign-off does not measure, each run even when one before it fails
-OWN_CHECKS := unit reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case \
+LAYOUT_CHECKS := reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case \
     check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case \
-    check-case reset-xcheck-case scan-sim-case unit-cases
+    check-case scan-sim-case
+# A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources.
+OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -192,11 +206,18 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: $(D)/finish.odb $(D)/final.gds handoff
+# release 1.1, ECO 1 and the compact derivative, each signed off and its own checks run
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT= signoff-level || status=1; \
+	$(MAKE) --no-print-directory VARIANT= eco || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory VARIANT=compact signoff-level || status=1; \
+	exit $$status
+
+signoff-level: $(D)/finish.odb $(D)/final.gds handoff
 	@status=0; signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run $(ECO_CONFIG) || status=1; \
 	exit $$status
 
 # Every CI step runs, and the last line counts them.
@@ -209,8 +230,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the compact derivative in CI: its flow through global placement, the floorplan and scan check, the early sign-off
+.PHONY: compact-place compact-check compact-signoff-early signoff-level
+compact-place:
+	@$(MAKE) --no-print-directory VARIANT=compact place
+compact-check:
+	@$(MAKE) --no-print-directory VARIANT=compact check
+compact-signoff-early:
+	@$(MAKE) --no-print-directory VARIANT=compact signoff-early
+
 clean:
-	rm -rf $(D) build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(D) build/signoff/$(LEVEL) build/signoff/$(LEVEL).early
 
 FORCE:
 
@@ -235,7 +265,7 @@ FEED_PITCH := 150
 FEED_OFFSET := 75
 
 feed-points: $(D)/finish.odb scripts/feed_points.tcl
-	@FLOW_IN=$(D)/finish.def FLOW_OUT=signoff/feed_points.toml FEED_PITCH=$(FEED_PITCH) FEED_OFFSET=$(FEED_OFFSET) \
+	@FLOW_IN=$(D)/finish.def FLOW_OUT=signoff/feed_points$(if $(VARIANT),_$(VARIANT)).toml FEED_PITCH=$(FEED_PITCH) FEED_OFFSET=$(FEED_OFFSET) \
 	    openroad -no_init -exit scripts/feed_points.tcl > $(D)/logs/feed_points.log 2>&1 || { tail -20 $(D)/logs/feed_points.log; exit 1; }
 	@grep '^feed_points:' $(D)/logs/feed_points.log
 
@@ -459,10 +489,12 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_SOURCES) scripts/manifest.sh
 	@cat $@
 
 # the text views and MANIFEST of the last hand-off build, copied into handoff/ for a commit
+HANDOFF_KEPT := handoff$(if $(VARIANT),/$(VARIANT))
+
 handoff-update: $(HANDOFF)/MANIFEST
-	@mkdir -p handoff
-	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) MANIFEST) handoff/
-	@echo "handoff/ holds the views of run $(HANDOFF_RUN)"
+	@mkdir -p $(HANDOFF_KEPT)
+	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) MANIFEST) $(HANDOFF_KEPT)/
+	@echo "$(HANDOFF_KEPT)/ holds the views of run $(HANDOFF_RUN)"
 
 # Bad inputs that sign-off plants in a copy of the project at release, one for each own check with a failing case.
 # Each changes a built file in place; the check that must then fail names the same file with -o.
