@@ -278,14 +278,25 @@ $(D)/finish.png: $(D)/finish.odb flow/picture.tcl
 
 PICTURE_WIDTH ?= 800
 
+# Global route alone on the clock tree's database, to judge a floorplan before detailed routing
+.PHONY: global-route
+
+global-route: $(D)/cts.odb
+	@mkdir -p $(D)/reports/global_route $(D)/logs
+	@FLOW_GLOBAL_ONLY=1 FLOW_NETLIST=$(D)/synth/$(TOP).v FLOW_SDC=$(SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_IN=$(D)/cts.odb \
+	    FLOW_REPORTS=$(D)/reports/global_route $(PNR) flow/route.tcl > $(D)/logs/global_route.log 2>&1 \
+	    || { tail -30 $(D)/logs/global_route.log; exit 1; }
+	@grep -E 'GRT-9038|GRT-9011|GRT-0018|route: global route' $(D)/logs/global_route.log | tail -4
+
 # congestion map of the global route: wiring demand per gcell and the overflowed gcells
 congestion-picture: $(D)/congestion.png
 
 CONGESTION_PICTURE_WIDTH ?= 600
+CONGESTION_REPORTS ?= $(D)/reports/route
 
-$(D)/congestion.png: $(D)/route.odb flow/congestion_picture.py
+$(D)/congestion.png: $(D)/cts.odb flow/congestion_picture.py $(CONGESTION_REPORTS)/guides.txt
 	@klayout -b -r flow/congestion_picture.py -rd design=$(D)/cts.def -rd lefs="$(GDS_LEFS)" \
-	    -rd guides=$(D)/reports/route/guides.txt -rd congestion=$(D)/reports/route/congestion.rpt \
+	    -rd guides=$(CONGESTION_REPORTS)/guides.txt -rd congestion=$(CONGESTION_REPORTS)/congestion.rpt \
 	    -rd output=$@ -rd width=$(CONGESTION_PICTURE_WIDTH) \
 	    -rd label="$(TOP) global route, commit $$(git describe --always --dirty)" > $(D)/logs/congestion_picture.log 2>&1 \
 	    || { tail -20 $(D)/logs/congestion_picture.log; rm -f $@; exit 1; }

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below has its failing case, the fix
 that is now in the specification, and the test or run that covers it. Rows DR-14 to
 DR-17 come from a second review of the plan, DR-18 from the first floorplan, and the
-rows DR-19 and DR-20 from reading the signed-off block as chip integration would, and
-DR-21 from the review of ECO 1. Bench runs are named by their ``+test=`` argument (see ``design.json``).
+rows DR-19 and DR-20 from reading the signed-off block as chip integration would,
+DR-21 from the review of ECO 1, and DR-22 to DR-27 from the review of the compact
+derivative's plan (:doc:`compact`) before its first layout. Bench runs are named by their ``+test=`` argument (see ``design.json``).
 
 Findings
 --------
@@ -204,3 +205,57 @@ Findings
        counter's unit test in the ECO's ``tests/unit`` (exact edge) and probes, run
        by ``make eco-unit``. The wrap from 65,535 to 0 needs more results than a
        bench run can afford, so only the unit test covers it.
+   * - DR-22
+     - Compact plan. Padded, the cells take 773,300 um2, 82.5% of the free area of
+       the plan's region table and 86.7% once the slots are capped, and 89 to 91%
+       after clock tree and repair growth. A global placement density of 0.80 cannot
+       hold them.
+     - high
+     - The plan states the padded balance, and the density is 0.88, just above the
+       padded average. Every layout was judged at global route.
+     - floorplan and placement of c1 to c6 (``runs/compact_layouts``): 70.3% of the
+       free core after repair in c6
+   * - DR-23
+     - Compact plan. The region table does not balance: the south centre was planned
+       at 105%, grid_map and result_output at 118% of the east regions, the lookup had
+       no region and the monomial generator was counted twice, while the lane channel
+       was 26% full.
+     - high
+     - The table is a budget of every unit. The dividers and the monomial generator
+       are budgeted into the lane channel, the lookup into the middle band, and the
+       east units spill into the band's east part.
+     - region densities of the c1 placement (77% in the lane channel, the middle band
+       and the south centre)
+   * - DR-24
+     - Compact plan. Slot 0 carries pair 0's only mouth and pair 1's west mouth,
+       about 180 nets or more of 205 free tracks at 86.4 um, and a 30% density cap does
+       not lower the pairs' own traffic.
+     - high
+     - Slots shared by load, an alley west of pair 0, and judged at global route. At
+       1.9 mm2 slot 0 still overflows in global routing (2,818 tracks over in c6); the
+       detailed router clears it.
+     - global routes of c1 to c6; detailed route of c6 (0 violations) and the
+       sign-off DRC of the compact layout
+   * - DR-25
+     - Compact plan. The south pins move west of the stack, so the configuration
+       logic lies between pair 3's only mouth (83% of its tracks) and the lane
+       channel's only mouth (76%).
+     - medium
+     - Soft blockages of 20 um outside both mouths and of 40 um beside and above the
+       stack's west end, and an alley east of the stack that gives the lane channel a
+       second way out.
+     - global routes of c4 to c6
+   * - DR-26
+     - Compact plan. The outline limit forces 67.9% utilization against the
+       requirements' 52% starting figure, and neither the plan nor the floorplan check
+       said so.
+     - medium
+     - The plan states that the outline sets the derivative's utilization, and the
+       floorplan check holds the compact to 68% within two points and to the die limit.
+     - ``make VARIANT=compact check`` (also in CI)
+   * - DR-27
+     - Compact plan. The slots' free area was overstated by 3,300 um2, and opening the
+       channel middles would feed more nets into full mouths.
+     - low
+     - Figures corrected. The channel middles stay blocked.
+     - floorplan of c6

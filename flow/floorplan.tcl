@@ -186,6 +186,9 @@ set lane_pitch [expr {ceil($lane_channel / $row_height - 1e-6) * $row_height}]
 # Slots share what the keep-out leaves of the north row.
 set slot [expr {($keepout_x0 - $core_x0 - [llength $north_pairs] * $tile_width) / ([llength $north_pairs] - 1)}]
 set slot [expr {floor($slot / $site_width + 1e-6) * $site_width}]
+if {$slot_width ne ""} {
+    set slot $slot_width
+}
 if {$slot < $slot_min} {
     set needed_width [expr {([llength $north_pairs] * $tile_width + ([llength $north_pairs] - 1) * $slot_min \
         + $core_x0) / (1 - $keepout_width_fraction)}]
@@ -205,17 +208,45 @@ proc place_pair {bank x upper_pin_edge} {
     lappend macro_places [list $lower $x [expr {$lower_pin_edge - $tile_height}] [pins_up $tile_lef_side] top]
 }
 
+# Slots may share the room by weight, each snapped to sites and the last one taking the rest.
 set north_pin_edge [snap_down [expr {$core_y1 - $tile_height}] $core_y0 $row_height]
-set column 0
-foreach bank $north_pairs {
-    place_pair $bank [expr {$core_x0 + $column * ($tile_width + $slot)}] $north_pin_edge
-    incr column
+if {$slot_weights eq ""} {
+    set column 0
+    foreach bank $north_pairs {
+        place_pair $bank [expr {$core_x0 + $column * ($tile_width + $slot)}] $north_pin_edge
+        incr column
+    }
+} else {
+    set room [expr {$keepout_x0 - $core_x0 - $west_alley - [llength $north_pairs] * $tile_width}]
+    set weight_sum [tcl::mathop::+ {*}$slot_weights]
+    set slot_widths {}
+    foreach weight [lrange $slot_weights 0 end-1] {
+        lappend slot_widths [expr {floor($room * $weight / $weight_sum / $site_width + 1e-6) * $site_width}]
+    }
+    lappend slot_widths [expr {floor(($room - [tcl::mathop::+ 0.0 {*}$slot_widths]) / $site_width + 1e-6) * $site_width}]
+    set slot [tcl::mathfunc::min {*}$slot_widths]
+    if {$slot < $slot_min} {
+        error [format "floorplan: a slot of %.1f um is narrower than %.0f um" $slot $slot_min]
+    }
+    set x [expr {$core_x0 + $west_alley}]
+    foreach bank $north_pairs width [concat $slot_widths 0] {
+        place_pair $bank $x $north_pin_edge
+        set x [expr {$x + $tile_width + $width}]
+    }
+    puts "floorplan: slots of [join [lmap width $slot_widths {format %.2f $width}] { and }] um"
 }
 set south_pin_edge [snap_up [expr {$core_y0 + $tile_height}] $core_y0 $row_height]
-place_pair $corner_pair $core_x0 [expr {$south_pin_edge + $channel_pitch}]
+place_pair $corner_pair [expr {$core_x0 + $west_alley}] [expr {$south_pin_edge + $channel_pitch}]
+
+# A pair east of the north row stands below the keep-out, with a strip of the core east of it.
+if {$east_pair ne ""} {
+    set east_pin_edge [snap_down [expr {$keepout_y0 - $tile_height}] $core_y0 $row_height]
+    set east_x [snap_down [expr {$core_x1 - $east_strip - $tile_width}] $core_x0 $site_width]
+    place_pair $east_pair $east_x $east_pin_edge
+}
 
 if {$coef_stack_place eq "east"} {
-    set coef_x [snap_down [expr {$core_x1 - $coef_width}] $core_x0 $site_width]
+    set coef_x [snap_down [expr {$core_x1 - $east_alley - $coef_width}] $core_x0 $site_width]
 } else {
     set coef_x [snap_down [expr {($core_x0 + $core_x1 - $coef_width) / 2.0}] $core_x0 $site_width]
 }
@@ -292,7 +323,7 @@ dict for {bank slots} $tile_macros {
 # Where slots are narrow, a partial blockage caps their cell density, so that their vertical tracks
 # stay with the routes of the pairs beside them.
 if {$slot_max_density ne ""} {
-    set north_boxes [lmap bank $north_pairs {[[dict get $tile_macros $bank $lower_slot] getBBox]}]
+    set north_boxes [lmap bank $north_pairs {[dict get $tile_macros $bank $lower_slot] getBBox}]
     foreach west_box [lrange $north_boxes 0 end-1] east_box [lrange $north_boxes 1 end] {
         create_blockage -region [list [to_um [$west_box xMax]] [to_um [$west_box yMin]] [to_um [$east_box xMin]] $core_y1] \
             -max_density $slot_max_density
@@ -324,6 +355,23 @@ create_blockage -soft -region [list $stack_x0 $lane_y0 [expr {$stack_x0 + $mouth
 if {$core_x1 - $stack_x1 >= $macro_halo} {
     create_blockage -soft -region [list [expr {$stack_x1 - $mouth_depth}] $lane_y0 $stack_x1 $lane_y1]
 }
+# Routes between the lane channel's west mouth and the band above the stack turn around the west end
+# of the upper coefficient macro. A strip west of it and a square above its corner stay free of logic.
+if {$stack_corner_blockage ne ""} {
+    set reach $stack_corner_blockage
+    create_blockage -soft -region [list [expr {$stack_x0 - $reach}] [to_um [$stack_top yMin]] $stack_x0 $stack_y1]
+    create_blockage -soft -region [list [expr {$stack_x0 - $reach}] $stack_y1 [expr {$stack_x0 + $reach}] [expr {$stack_y1 + $reach}]]
+}
+
+# Outside the mouths of pair 3's channel and the lane channel, where no neck blockage covers them,
+# strips of the mouth depth stay free of logic too.
+if {$outer_mouths} {
+    set corner_upper [[dict get $tile_macros $corner_pair $upper_slot] getBBox]
+    set corner_lower [[dict get $tile_macros $corner_pair $lower_slot] getBBox]
+    set corner_x1 [to_um [$corner_upper xMax]]
+    create_blockage -soft -region [list $corner_x1 [to_um [$corner_lower yMax]] [expr {$corner_x1 + $mouth_depth}] [to_um [$corner_upper yMin]]]
+    create_blockage -soft -region [list [expr {$stack_x0 - $mouth_depth}] $lane_y0 $stack_x0 $lane_y1]
+}
 puts [format "floorplan: neck of %.2f um beside both ends of the coefficient stack" $neck]
 
 # pins: each group in the longest stretch of its edge that no macro or keep-out faces
@@ -346,7 +394,7 @@ proc port_names {patterns} {
 }
 
 proc free_stretches {edge} {
-    global block core_x0 core_y0 core_x1 core_y1 pin_macro_clearance keepout dbu
+    global block core_x0 core_y0 core_x1 core_y1 pin_macro_clearance keepout dbu west_alley east_alley
     if {$edge in {west east}} {
         set span [list $core_y0 $core_y1]
     } else {
@@ -363,8 +411,8 @@ proc free_stretches {edge} {
     foreach obstacle $obstacles {
         lassign $obstacle x0 y0 x1 y1
         switch $edge {
-            west  { set near [expr {$x0 - $core_x0 < $pin_macro_clearance}] ; set range [list $y0 $y1] }
-            east  { set near [expr {$core_x1 - $x1 < $pin_macro_clearance}] ; set range [list $y0 $y1] }
+            west  { set near [expr {$x0 - $core_x0 < $pin_macro_clearance + $west_alley}] ; set range [list $y0 $y1] }
+            east  { set near [expr {$core_x1 - $x1 < $pin_macro_clearance + $east_alley}] ; set range [list $y0 $y1] }
             south { set near [expr {$y0 - $core_y0 < $pin_macro_clearance}] ; set range [list $x0 $x1] }
             north { set near [expr {$core_y1 - $y1 < $pin_macro_clearance}] ; set range [list $x0 $x1] }
         }

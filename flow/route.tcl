@@ -21,6 +21,11 @@ write_guides $reports/guides.txt
 estimate_parasitics -global_routing
 report_stage_timing route "global route"
 
+# A trial of a floorplan ends here, with the global route's guides and congestion report.
+if {[info exists ::env(FLOW_GLOBAL_ONLY)]} {
+    exit
+}
+
 # Hold is repaired again on the global routes, whose estimates lie nearer the extracted wires than
 # those of the placement. The SRAM data inputs need the 0.1 ns at the fast corner too, where sign-off
 # takes the least wire capacitance.

@@ -42,6 +42,13 @@ set coef_stack_place centre
 set pair_channel 80.0
 set lane_channel 250.0
 set slot_min 40.0
+# a pair below the keep-out east of the north row, and the width of core left east of it
+set east_pair {}
+set east_strip 150.0
+# a fixed slot width, or the room west of the keep-out shared
+set slot_width {}
+# shares of the slots by weight from west to east, or equal shares
+set slot_weights {}
 # highest cell density in the slots, in percent, or none
 set slot_max_density {}
 set coef_clearance 40.0
@@ -49,6 +56,14 @@ set macro_halo 10.0
 set mouth_depth 20.0
 # soft blockages over the neck between pair 3 and the coefficient stack, and around the stack's ends
 set neck_blockages 1
+# soft blockages outside the channel mouths of pair 3 and of the lane channel
+set outer_mouths 0
+# size of the soft blockages beside and above the west end of the upper coefficient macro, or none
+set stack_corner_blockage {}
+# Alleys between the core edge and the macros that would stand on it (pairs 0 and 3 on the west, an east
+# stack on the east) give closed channel ends a way out; pins keep clear of them.
+set west_alley 0.0
+set east_alley 0.0
 # Seven rows along each pin edge hold a pair's tile logic (about 9,000 um2) at 45%.
 set pin_band_rows 7
 

@@ -23,6 +23,8 @@ set targets {
 set utilization_margin {0.02 0.06}
 set outline_area_max {}
 set target_stack_place centre
+set target_alleys {0.0 0.0}
+set target_east_pair {}
 set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
 switch -- $variant {
     "" {}
@@ -31,6 +33,8 @@ switch -- $variant {
         set utilization_margin {0.02 0.02}
         set outline_area_max 1900000.0
         set target_stack_place east
+        set target_alleys {19.2 19.2}
+        dict set targets macro_halo 5.0
     }
     default { error "check_floorplan: no targets for the variant $variant" }
 }
@@ -381,17 +385,28 @@ if {[dict size $tiles] == 4 && [dict size $coefs] == 2} {
         }
         set previous $box
     }
+    expect {$east_pair eq $target_east_pair} "pair below the keep-out: [expr {$east_pair eq "" ? "none" : $east_pair}]"
+    if {$east_pair ne ""} {
+        set east_boxes [lmap inst [dict values [dict get $tiles $east_pair]] {$inst getBBox}]
+        set east_top [tcl::mathfunc::max {*}[lmap box $east_boxes {$box yMax}]]
+        set east_west [tcl::mathfunc::min {*}[lmap box $east_boxes {$box xMin}]]
+        expect {$east_top <= $ky0 && $east_west >= [$previous xMax]} \
+            [format "tile pair %s below the keep-out (top %.2f um) and east of the north row" $east_pair [um $east_top]]
+    }
     set corner_boxes [lmap inst [dict values [dict get $tiles $corner_pair]] {$inst getBBox}]
     set corner_x1 [tcl::mathfunc::max {*}[lmap box $corner_boxes {$box xMax}]]
-    expect {[tcl::mathfunc::min {*}[lmap box $corner_boxes {$box xMin}]] == [$core xMin]
+    lassign $target_alleys west_alley_target east_alley_target
+    expect {[list $west_alley $east_alley] eq $target_alleys} "alleys of $west_alley um (west) and $east_alley um (east)"
+    expect {[tcl::mathfunc::min {*}[lmap box $corner_boxes {$box xMin}]] == [$core xMin] + round($west_alley_target * $dbu)
         && [tcl::mathfunc::min {*}[lmap box $corner_boxes {$box yMin}]] - [$core yMin] < $row_height} \
         "tile pair $corner_pair in the south-west corner"
     set coef_box [$coef_lower getBBox]
     expect {[$coef_box yMin] - [$core yMin] < $row_height && [$coef_box xMin] - $corner_x1 >= round($coef_clearance * $dbu)} \
         [format "coefficient stack on the south edge, %.2f um east of tile pair %s" [um [expr {[$coef_box xMin] - $corner_x1}]] $corner_pair]
     if {$target_stack_place eq "east"} {
-        expect {[$core xMax] - [$coef_box xMax] < $site_width} \
-            [format "coefficient stack flush with the core's east edge (%.2f um from it)" [um [expr {[$core xMax] - [$coef_box xMax]}]]]
+        set gap [expr {[$core xMax] - [$coef_box xMax] - round($east_alley_target * $dbu)}]
+        expect {$gap >= 0 && $gap < $site_width} \
+            [format "coefficient stack at the core's east edge, %.2f um from it" [um [expr {[$core xMax] - [$coef_box xMax]}]]]
     } else {
         set middle [expr {([$coef_box xMin] + [$coef_box xMax]) / 2.0 - ([$core xMin] + [$core xMax]) / 2.0}]
         expect {abs($middle) < 2 * $site_width || [$coef_box xMin] - $corner_x1 < round($coef_clearance * $dbu) + $site_width} \

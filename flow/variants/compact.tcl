@@ -6,11 +6,19 @@ set outline_area 1900000.0
 set core_utilization 0.68
 
 # floorplan: macros
-# The stack is flush with the east edge, which removes the neck beside pair 3. The slots are 86.4 um
-# wide, against 147.36 um in 1.1.
+# The stack is flush with the east edge, which removes the neck beside pair 3. Slot 0 carries all of
+# pair 0's routes and half of pair 1's, so it gets two thirds of the room for slots.
 set coef_stack_place east
 set neck_blockages 0
+set outer_mouths 1
+set stack_corner_blockage 40.0
+set slot_weights {2 1}
 set slot_max_density 30
+set macro_halo 5.0
+# The router ran in the die margins beside the closed channel ends of pairs 0 and 3 and of the lane
+# channel; alleys of 20 um give those ends a way out.
+set west_alley 19.2
+set east_alley 19.2
 
 # placement
-set place_density 0.80
+set place_density 0.88
