@@ -49,10 +49,11 @@ LANES ?=
 
 FLOORPLAN_STAGES := floorplan pdn
 PLACE_STAGES := place
-ROUTE_STAGES := cts route finish
+# A derivative repairs slew and capacitance on the routed database before the finish.
+ROUTE_STAGES := cts route $(if $(VARIANT),repair) finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl flow/repair.tcl,$(sort $(wildcard flow/*.tcl)))
 
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case \

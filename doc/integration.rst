@@ -249,6 +249,44 @@ still rebuilds unchanged. For the chip:
   release's. The GDS, netlist, LEF, Liberty, SPEF and scan description change, and
   the SDC files do not.
 
+Compact derivative (release 1.3)
+--------------------------------
+
+The compact derivative is release 1.2's function, the frozen RTL with the RESULTS
+register of ECO 1, laid out afresh for a smaller slot (:doc:`compact`). Its views are
+kept under ``handoff/compact`` and built by ``make VARIANT=compact handoff``. The top
+cell and every port keep their names, so the derivative replaces release 1.2 in a
+chip without a change to the chip's netlist, and its interface and register map are
+those of release 1.2. For the chip:
+
+- The block is 1683.84 x 1122.66 um (1,890,380 um2, 85% of release 1.2) and is placed
+  unmirrored (R0), as before.
+- The keep-out for the chip's monitor is the north-east 15% by 20% of the new outline,
+  from x 1431.26 um and y 898.13 um to the corner, which the LEF abstract leaves open
+  on Metal1 to Metal5. The block's own rows and blockages start on the site and row
+  grids below that, at x 1430.88 um and y 895.86 um.
+- Pins stay on their sides and layers, but their places move with the outline:
+
+  =====  ============================================  =============================
+  edge   ports                                          place along the edge
+  =====  ============================================  =============================
+  west   ``pt_*``, ``tl_*`` (102, Metal3)               y 497.70 to 624.96 um, 1.26 um apart
+  east   ``rs_*`` (70, Metal3)                          y 557.76 to 731.64 um, 2.52 um apart
+  south  ``clk``, ``cfg_clk``, resets, ``cfg_*``,       x 505.44 to 810.24 um, 2.40 um apart,
+         ``scan_*`` (128, Metal2)                       west of the coefficient macros
+  =====  ============================================  =============================
+
+- The reserved tracks keep their phase at the block's origin (tracks 2, 6, 10 and so
+  on of Metal4 and Metal5), and the TopMetal1 straps keep their 76.8 um pitch, each net
+  every 76.8 um from x 23.04 um (VDD) and 61.44 um (VSS). The feed points for the drop
+  analysis are in ``signoff/feed_points_compact.toml``, every 150 um from 75 um as
+  before.
+- The scan chains, lockup latch, shift protocol and SDC files are those of release
+  1.2 in kind; the chain lengths and order come from the new placement, and the
+  derivative's scan description gives them.
+- Port timing meets the same budgets. The derivative's Liberty views replace release
+  1.2's, and their arcs differ with the new placement.
+
 Known limits
 ------------
 

@@ -113,6 +113,10 @@ set trunk_layers {Metal4 Metal5}
 
 # placement
 set place_density 0.62
+
+# repair on the routed database, in stages that run it, as percent of the limits kept in hand
+set route_repair_slew_margin 20
+set route_repair_cap_margin 20
 set place_timing_driven 1
 
 # scan
