@@ -322,11 +322,21 @@ dict for {bank slots} $tile_macros {
 
 # Where slots are narrow, a partial blockage caps their cell density, so that their vertical tracks
 # stay with the routes of the pairs beside them.
+set north_boxes [lmap bank $north_pairs {[dict get $tile_macros $bank $lower_slot] getBBox}]
 if {$slot_max_density ne ""} {
-    set north_boxes [lmap bank $north_pairs {[dict get $tile_macros $bank $lower_slot] getBBox}]
     foreach west_box [lrange $north_boxes 0 end-1] east_box [lrange $north_boxes 1 end] {
         create_blockage -region [list [to_um [$west_box xMax]] [to_um [$west_box yMin]] [to_um [$east_box xMin]] $core_y1] \
             -max_density $slot_max_density
+    }
+}
+
+# Below a slot, where its routes and the clock trunk to the north row fan out into the middle band,
+# a strip of the band may stay free of logic too.
+if {$slot_mouth_depth ne ""} {
+    foreach west_box [lrange $north_boxes 0 end-1] east_box [lrange $north_boxes 1 end] {
+        set mouth_top [to_um [$west_box yMin]]
+        create_blockage -soft -region [list [to_um [$west_box xMax]] [expr {$mouth_top - $slot_mouth_depth}] \
+            [to_um [$east_box xMin]] $mouth_top]
     }
 }
 

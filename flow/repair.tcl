@@ -70,6 +70,130 @@ foreach obstruction $trunk_keepouts {
 check_antennas -report_file $reports/antenna.rpt
 puts "repair: [check_wiring] wiring faults"
 
+# Signal metal beside the clock trunks
+# In gcells that global routing left over capacity, the detailed router can leave signal metal, mostly
+# its patches and via pads, nearer a trunk wire than the trunk rule's spacing. Those nets are routed
+# again while strips one spacing wide, one spacing away from the trunk shape, block the layer around
+# the place, so that nothing else comes nearer than twice the spacing there. Up to three rounds.
+proc net_shapes {net layers} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING" || [$layer getName] ni $layers} continue
+                lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } elseif {[[$shape getTechLayer] getName] in $layers} {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+proc trunk_neighbours {} {
+    global trunk_rule trunk_layers trunk_spacing_factor
+    set ::trunk_crowding {}
+    set block [ord::get_db_block]
+    set bucket [expr {round(10.0 * [$block getDefUnits])}]
+    set buckets {}
+    set trunk_nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
+        lappend trunk_nets $net
+        foreach shape [net_shapes $net $trunk_layers] {
+            lassign $shape layer x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                    dict lappend buckets "$layer $bx $by" $shape
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || $net in $trunk_nets} continue
+        foreach shape [net_shapes $net $trunk_layers] {
+            lassign $shape layer x0 y0 x1 y1
+            set reach [expr {$trunk_spacing_factor * [[[ord::get_db_tech] findLayer $layer] getSpacing]}]
+            set near 0
+            for {set bx [expr {($x0 - $reach) / $bucket}]} {$bx <= ($x1 + $reach) / $bucket && !$near} {incr bx} {
+                for {set by [expr {($y0 - $reach) / $bucket}]} {$by <= ($y1 + $reach) / $bucket && !$near} {incr by} {
+                    if {![dict exists $buckets "$layer $bx $by"]} continue
+                    foreach trunk [dict get $buckets "$layer $bx $by"] {
+                        lassign $trunk - tx0 ty0 tx1 ty1
+                        set gap_x [expr {max($x0 - $tx1, $tx0 - $x1)}]
+                        set gap_y [expr {max($y0 - $ty1, $ty0 - $y1)}]
+                        if {$gap_x > 0 && $gap_y > 0} continue
+                        if {max($gap_x, $gap_y, 0) < $reach} {
+                            set near 1
+                            lappend ::trunk_crowding [list $layer $tx0 $ty0 $tx1 $ty1 $x0 $y0 $x1 $y1]
+                            break
+                        }
+                    }
+                }
+            }
+            if {$near} { lappend found $net ; break }
+        }
+    }
+    return $found
+}
+
+set strip_window [expr {round(2.0 * [$block getDefUnits])}]
+for {set round 1} {$round <= 3} {incr round} {
+    set neighbours [trunk_neighbours]
+    puts "repair: round $round, [llength $neighbours] nets with metal beside a trunk"
+    if {[llength $neighbours] == 0} break
+    set strips {}
+    foreach place $::trunk_crowding {
+        lassign $place layer_name tx0 ty0 tx1 ty1 nx0 ny0 nx1 ny1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set space [$layer getSpacing]
+        set wx0 [expr {$nx0 - $strip_window}]
+        set wy0 [expr {$ny0 - $strip_window}]
+        set wx1 [expr {$nx1 + $strip_window}]
+        set wy1 [expr {$ny1 + $strip_window}]
+        set outer [list [expr {$tx0 - 2 * $space}] [expr {$ty0 - 2 * $space}] [expr {$tx1 + 2 * $space}] [expr {$ty1 + 2 * $space}]]
+        lassign $outer ox0 oy0 ox1 oy1
+        foreach strip [list \
+            [list $ox0 $oy0 [expr {$tx0 - $space}] $oy1] [list [expr {$tx1 + $space}] $oy0 $ox1 $oy1] \
+            [list $ox0 $oy0 $ox1 [expr {$ty0 - $space}]] [list $ox0 [expr {$ty1 + $space}] $ox1 $oy1]] {
+            lassign $strip sx0 sy0 sx1 sy1
+            set sx0 [expr {max($sx0, $wx0)}]
+            set sy0 [expr {max($sy0, $wy0)}]
+            set sx1 [expr {min($sx1, $wx1)}]
+            set sy1 [expr {min($sy1, $wy1)}]
+            if {$sx1 <= $sx0 || $sy1 <= $sy0} continue
+            lappend strips [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+        }
+    }
+    global_route -start_incremental
+    foreach net $neighbours {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set trunk_keepouts [block_supply_beside_trunks]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/drc.rpt -verbose 1
+    puts "repair: [llength $strips] strips, [drt::detailed_route_num_drvs] violations after routing the nets again"
+    foreach obstruction [concat $trunk_keepouts $strips] {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+check_antennas -report_file $reports/antenna.rpt
+puts "repair: [check_wiring] wiring faults after the trunk neighbours"
+
 write_stage $::env(FLOW_OUT)
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing

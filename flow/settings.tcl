@@ -51,6 +51,8 @@ set slot_width {}
 set slot_weights {}
 # highest cell density in the slots, in percent, or none
 set slot_max_density {}
+# depth of the soft blockage in the middle band below each slot, or none
+set slot_mouth_depth {}
 set coef_clearance 40.0
 set macro_halo 10.0
 set mouth_depth 20.0

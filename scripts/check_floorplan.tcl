@@ -30,7 +30,8 @@ switch -- $variant {
     "" {}
     compact {
         dict set targets core_utilization 0.68
-        set utilization_margin {0.02 0.02}
+        # Port buffers and repair in placement add about 2.5 points to the 67.9% of the floorplan.
+        set utilization_margin {0.02 0.04}
         set outline_area_max 1900000.0
         set target_stack_place east
         set target_alleys {19.2 19.2}

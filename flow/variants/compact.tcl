@@ -14,6 +14,9 @@ set outer_mouths 1
 set stack_corner_blockage 40.0
 set slot_weights {2 1}
 set slot_max_density 30
+# Below slot 0 the global route reached 136% and the router left signal via pads at single spacing
+# beside the clock trunk to the north row; 20 um of the band below each slot stay free of logic.
+set slot_mouth_depth 20.0
 set macro_halo 5.0
 # The router ran in the die margins beside the closed channel ends of pairs 0 and 3 and of the lane
 # channel; alleys of 20 um give those ends a way out.
