@@ -115,7 +115,9 @@ logic now lies, strips of 20 um are kept free of logic, and a soft blockage of 4
 lies beside and above the west end of the upper coefficient macro, where the lane
 channel's routes turn north. The alleys give the closed ends of pair 0's and pair 3's
 channels and of the lane channel a way out, which the router otherwise took through
-the 7.68 um die margins.
+the 7.68 um die margins. Below each slot, where the slot's routes and the clock trunk
+to the north row fan out into the middle band, 20 um of the band are kept free of
+logic as well.
 
 Regions and units
 -----------------
@@ -197,6 +199,17 @@ Release 1.1 dropped 0.487% (VSS) at 33.57 mW. The power stays the same, while th
 cell area per um of rail rises by the ratio of the standard-cell rooms (1.31), so the
 rail and strap currents rise by about that much, and we expect about 0.64%, well
 inside the 3% limit.
+
+Repair on the routed database
+-----------------------------
+
+The derivative's flow has one stage more than 1.1's, between routing and the finish.
+Sign-off's extraction reads up to 13% more slew than the router's on the longest nets
+of this denser layout, so the stage repairs slew and capacitance with 20% of each
+limit kept in hand, the routed cells locked, and routes the changed nets again. It
+also routes again any signal net that the router left nearer a clock trunk wire than
+twice the layer's spacing, with strips that block the layer one spacing away from the
+trunk around the place.
 
 Reserved tracks and clock trunk
 -------------------------------

@@ -405,7 +405,9 @@ The outline is a 3:2 rectangle. Utilization is the standard-cell area of the net
 that enters placement (scan flops, clock gates and ties included, no fill) over the
 core area less the macros and the keep-out, and it starts at 52%. The macros take
 0.74 mm2 (eight of 416.64 x 191.34 um and two of 784.48 x 64.36 um). The outline and
-its derivation from the first synthesis are recorded in the runs records.
+its derivation from the first synthesis are recorded in the runs records. The compact
+derivative of release 1.3 lays out the same design in an outline of at most 1.9 mm2,
+with the coefficient macros moved to the south-east corner; its plan is :doc:`compact`.
 
 The macros block Metal1 to Metal4 and have all pins on one long edge, so they are
 placed as facing pairs with an 80 um channel that holds the capture registers, the
