@@ -15,6 +15,22 @@ rawang_rpc,setup_slack_ns,0.941343
 rawang_rpc,synth_cells,45100
 rawang_rpc,timed_endpoints,25796
 rawang_rpc,wire_length_um,2.62512e+06
+rawang_rpc_compact,bench_lanes,2
+rawang_rpc_compact,bench_point_interval,155.97
+rawang_rpc_compact,cell_area_um2,763728
+rawang_rpc_compact,core_area_um2,1.84791e+06
+rawang_rpc_compact,die_area_um2,1.89038e+06
+rawang_rpc_compact,excepted_endpoints,44
+rawang_rpc_compact,exceptions,10
+rawang_rpc_compact,hold_slack_ns,0.079151
+rawang_rpc_compact,lane_cycles_per_point,311.94
+rawang_rpc_compact,max_delays_ns,20
+rawang_rpc_compact,period_ns,8.333
+rawang_rpc_compact,power_mw,32.9105
+rawang_rpc_compact,setup_slack_ns,0.402644
+rawang_rpc_compact,synth_cells,45281
+rawang_rpc_compact,timed_endpoints,25892
+rawang_rpc_compact,wire_length_um,2.55125e+06
 rawang_rpc_eco,bench_lanes,2
 rawang_rpc_eco,bench_point_interval,155.97
 rawang_rpc_eco,cell_area_um2,766286
