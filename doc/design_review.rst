@@ -213,8 +213,8 @@ Findings
      - high
      - The plan states the padded balance, and the density is 0.88, just above the
        padded average. Every layout was judged at global route.
-     - floorplan and placement of c1 to c6 (``runs/compact_layouts``): 70.3% of the
-       free core after repair in c6
+     - floorplan and placement of c1 to c8 (``runs/compact_layouts``): 70.3% of the
+       free core after placement repair in c8
    * - DR-23
      - Compact plan. The region table does not balance: the south centre was planned
        at 105%, grid_map and result_output at 118% of the east regions, the lookup had
@@ -231,11 +231,12 @@ Findings
        about 180 nets or more of 205 free tracks at 86.4 um, and a 30% density cap does
        not lower the pairs' own traffic.
      - high
-     - Slots shared by load, an alley west of pair 0, and judged at global route. At
-       1.9 mm2 slot 0 still overflows in global routing (2,818 tracks over in c6); the
-       detailed router clears it.
-     - global routes of c1 to c6; detailed route of c6 (0 violations) and the
-       sign-off DRC of the compact layout
+     - Slots shared by load, an alley west of pair 0, the band below each slot kept
+       free of logic, and judged at global route. At 1.9 mm2 global routing still
+       overflows at pair 0's mouth and in the alleys (1,206 tracks in c8); the detailed
+       router clears it.
+     - global routes of c1 to c8; detailed route of c8 (0 violations) and the DRC of
+       sign-off run compact1 (0 markers)
    * - DR-25
      - Compact plan. The south pins move west of the stack, so the configuration
        logic lies between pair 3's only mouth (83% of its tracks) and the lane
@@ -244,7 +245,7 @@ Findings
      - Soft blockages of 20 um outside both mouths and of 40 um beside and above the
        stack's west end, and an alley east of the stack that gives the lane channel a
        second way out.
-     - global routes of c4 to c6
+     - global routes of c4 to c8
    * - DR-26
      - Compact plan. The outline limit forces 67.9% utilization against the
        requirements' 52% starting figure, and neither the plan nor the floorplan check

@@ -145,3 +145,35 @@ otherwise. Area is standard-cell area without fill.
      - n/a
      - 0
      - 766,286
+   * - :doc:`compact_layouts`, c1 to c3
+     - compact derivative at 1.89 mm2, the reviewed plan and two variants
+     - global route
+     - -0.403, -2.190, -0.860 (global route)
+     - not judged
+     - 2,434, 6,539, 2,591 tracks
+     - n/a
+     - 741,654 (c1, placed)
+   * - :doc:`compact_layouts`, c4 and c5
+     - compact floorplan at 1.99 mm2, alleys in c5
+     - global route; c5 routed in detail
+     - -0.160, -0.244 (global route); c5 +0.589 (router)
+     - c5 +0.063 (router)
+     - 620, 607 tracks
+     - c5: 0 router markers
+     - not recorded
+   * - :doc:`compact_layouts`, c6 and c7 (run compact-c6)
+     - compact derivative at 1.89 mm2, c5's floorplan
+     - GDS, full sign-off FAIL (electrical: slew 3.12 ns, 322.6 fF); c7 with the repair stage failed the trunk-spacing figure
+     - +0.234 (sign-off)
+     - +0.100 (sign-off)
+     - 2,818 tracks
+     - 0
+     - 762,405
+   * - :doc:`compact_signoff`, compact1 and crel1
+     - compact derivative, layout c8 (commit ``7d0913b``)
+     - GDS, full sign-off with ``--record``, then ``--release``
+     - +0.403 (sign-off)
+     - +0.079 (sign-off; shift +0.079)
+     - 1,206 tracks (global route)
+     - 0
+     - 763,728

@@ -6,7 +6,8 @@ evaluates the inverse rational polynomial camera model in four height iterations
 against a 64 x 64 elevation tile, maps the ground position to the output grid and
 sends the result on a second AXI4-Stream. Coefficients and constants are written over
 AXI4-Lite. The block is one flat level, `rawang_rpc`, on IHP SG13G2 at 120 MHz, with
-45,100 standard cells after synthesis, two MAC lanes and ten SRAM macros.
+45,100 standard cells after synthesis, two MAC lanes and ten SRAM macros. Release 1.3
+is a compact derivative of the same function in 85% of the die.
 
 ![Finished layout of rawang_rpc: tile macro pairs in the north row and south-west, coefficient macros at the south centre, keep-out in the north-east](runs/layout.png)
 
@@ -51,9 +52,10 @@ commit `a489825`, which adds only full4's record to `348f15b`. Own checks are th
 
 ## Status
 
-Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2` (release 1.1)
-and on runs `eco1` and `rel3` (ECO 1, release 1.2), and the project's own checks
-(`make own-checks`, `make eco-checks`) pass. The frozen RTL is that of commit
+Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2` (release 1.1),
+on runs `eco1` and `rel3` (ECO 1, release 1.2) and on runs `compact1` and `crel1`
+(the compact derivative, release 1.3), and the project's own checks
+(`make own-checks`, `make eco-checks`, `make VARIANT=compact own-checks`) pass. The frozen RTL is that of commit
 `26be15f`; ECO 1 changes it only through its patch in `eco/`.
 
 Open, and listed here because no check fails on them:
@@ -95,6 +97,65 @@ Open, and listed here because no check fails on them:
   full or outside the arrival window. The patch script's own proof has no failing case;
   the equivalence check of the ECO netlist stands behind it. CI does not run the ECO.
 
+## Release 1.3: the compact derivative
+
+![Layout of the compact derivative: tile pairs 0 to 2 in the north row with slots of 102.7 and 51.4 um, pair 3 in the south-west, the coefficient macros in the south-east corner, keep-out in the north-east](runs/compact_layout.png)
+
+*Layout c8 of the compact derivative (commit `7d0913b`, run `compact1`), drawn by `make VARIANT=compact picture`.*
+
+Release 1.3 is release 1.2's function, the frozen RTL with ECO 1's RESULTS register,
+laid out afresh for a smaller slot in the chip: a 3:2 outline of 1683.84 x 1122.66 um,
+85% of the 1.1 die. The sources are the patched copy that `make eco` makes,
+synthesized with the frozen settings, and the level is `rawang_rpc_compact`
+(`signoff/rawang_rpc_compact.toml`, which includes the locked limits). The flow is
+the same set of scripts with the settings of `flow/variants/compact.tcl` over
+`flow/settings.tcl` (`make VARIANT=compact ...`), and `make` still rebuilds release 1.1
+and ECO 1 byte for byte (GDS sums `81664b5d...` and `ec7cff35...` from a fresh build
+folder on commit `7d0913b`). The plan is [doc/compact.rst](doc/compact.rst), reviewed before the
+first layout (DR-22 to DR-27 in [doc/design_review.rst](doc/design_review.rst)), and
+the eight layouts that led to it are in [runs/compact_layouts.rst](runs/compact_layouts.rst).
+
+The coefficient macros moved to the south-east corner, which removes the neck beside
+pair 3 that overflowed in 1.1, and the slots of the north row share the 172.8 um
+left west of the keep-out 2 to 1. Alleys of 19.2 um give the closed channel ends a way
+out, and a repair stage on the routed database keeps slew, load and the trunks'
+double spacing within their limits. Figures are from sign-off run `compact1`
+(`signoff run signoff/rawang_rpc_compact.toml --record` on layout c8 of commit
+`7d0913b`, [runs/compact_signoff.rst](runs/compact_signoff.rst)) unless the row
+names a make target; `make VARIANT=compact TARGET` runs each own check.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| die | 3:2, at most 1,900,000 um2 | 1683.84 x 1122.66 um, 1,890,380 um2 (ratio 1.500) | compact1 |
+| utilization (cells entering placement over core less macros and keep-out) | set by the outline | 67.9% at the floorplan, 70.3% placed | `make VARIANT=compact check` |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.403 ns | compact1 |
+| hold at the fast and slow corners | slack >= 0 | +0.079 ns (fast), +0.217 ns (slow) | compact1 |
+| scan shift mode, 25 MHz | slack >= 0 | setup +16.78 ns, hold +0.079 ns (fast) | compact1 |
+| port budgets | from the mean clock arrival, skew at most 0.5 ns (1.2 ns in shift) | port skew 0.073 ns (func), 0.156 ns (shift) | compact1 |
+| sustained rate | 320 / lanes cycles a point | 155.97 cycles at 2 lanes, 311.94 lane cycles | compact1, bench `workload` |
+| static IR drop, each rail | 3% | 0.285% (VDD), 0.253% (VSS), fed every 150 um | compact1 |
+| DRC with the kit's main and extra rules, LVS, antennas | no marker, no waiver | 0 markers, LVS clean, 0 antenna faults | compact1 |
+| manufacturability rules | all six figures 0 | 0; nearest metal beside a trunk 0.46 um | `make VARIANT=compact check-rules` |
+| keep-out | north-east 15% x 20% of the new outline, empty on Metal1 to Metal5 | empty, from (1431.26, 898.13) um | `make VARIANT=compact check` |
+| pin sides | points and tile loads west, results east, AXI4-Lite and clocks south | as specified | `make VARIANT=compact check` |
+| scan | eight chains | 8 chains of 682 to 683 flops, shifted on the routed netlist | `make VARIANT=compact scan-sim-final` |
+| SRAM clock pins early | about 0.6 ns before the register mean | 0.698 to 0.724 ns | `make VARIANT=compact macro-clock` |
+| cells | planned about 32,000, at most 64,000 | 45,281 at synthesis, 49,592 after placement, 50,998 at sign-off (clock tree and repairs) | compact1, `place` log |
+| power (workload, typical) | not specified | 32.9 mW | compact1 |
+| hand-off views | within 20 ps of the block, both modes | 3.6 ps worst | `make VARIANT=compact check-model` |
+| hand-off GDS | rebuilds to the same bytes | sha256 `60999293...`, equal in two builds | [runs/compact_signoff.rst](runs/compact_signoff.rst) |
+
+Status: signed off. Run `compact1` gave SIGNOFF PASS (30 passed), the derivative's
+own checks pass (15 of 15), and the release run `crel1`
+(`--release`, 32 passed, the eleven release faults planted in the derivative's build
+and caught, record matched) passed. Nothing is pending. The derivative's views are under `handoff/compact`, and the integration
+notes give its outline, pin places and what differs from release 1.2. Open on the
+derivative: global routing of c8 ends with 1,206 tracks over, mostly at pair 0's mouth
+and in the alleys, which the detailed router clears, so the layout went to detailed
+routing against the flow's rule of no global overflow; its setup slack is 0.54 ns below
+1.1's; and CI runs its flow through placement, its floorplan check and the early
+sign-off, not the routing.
+
 ## Release 1.2: ECO 1, the RESULTS register
 
 Release 1.2 adds a read-only register, RESULTS at 0x00C, which counts the results sent
@@ -112,9 +173,9 @@ documentation. Figures from run `eco1` ([runs/release12.rst](runs/release12.rst)
 
 | ECO target | goal or limit | measured | run |
 |---|---|---|---|
-| cells added | at most 650 (set from the first patch estimate) | 98 (88 of the patch, 10 of repair) | eco1 |
+| cells added | at most 125 (set from the released patch, a quarter over) | 98 (88 of the patch, 10 of repair) | eco1 |
 | cells moved | 0 | 0 | eco1 |
-| nets rerouted | at most 1,500 | 203 | eco1 |
+| nets rerouted | at most 255 (a quarter over the released patch) | 203 | eco1 |
 | ports, pins, pin order, outline, clock tree but the new sinks | unchanged | unchanged (frozen 7 of 7) | eco1 |
 | setup at the slow corner | slack >= 0 | +0.858 ns | eco1 |
 | hold at the fast corner, func and shift | slack >= 0 | +0.081 ns, +0.050 ns | eco1 |
@@ -170,7 +231,9 @@ mode at the slow, typical and fast corners and of shift mode at the slow and fas
 corners, SPEF of each corner, the SDC of both modes (and the shift views' own), and the
 scan description, built by `make handoff`. The text views are kept under `handoff/`,
 sign-off checks that each equals the one rebuilt from the checkout, and
-`handoff/MANIFEST` gives the sha256 of every view. How to integrate the block is in
+`handoff/MANIFEST` gives the sha256 of every view. The views of ECO 1 are under
+`handoff/eco1` and those of the compact derivative under `handoff/compact`, each with
+its MANIFEST. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Building
@@ -191,7 +254,9 @@ installed sign-off command
 | `make handoff-update` | copies the text views and MANIFEST into `handoff/` |
 | `make eco` | ECO 1 on the routed database: patched copy, its synthesis, the functional patch, `flow/eco.tcl`, GDS and the ECO's own checks |
 | `make eco-handoff`, `make eco-handoff-update` | the ECO's hand-off views, and their copy into `handoff/eco1` |
-| `make signoff` | the release's sign-off and own checks, then ECO 1 and its sign-off |
+| `make VARIANT=compact place`, `finish gds`, `handoff`, `handoff-update` | the compact derivative's flow and views, in `build/rawang_rpc_compact` and `handoff/compact` |
+| `make VARIANT=compact global-route` | the derivative's global route alone on its clock-tree database, to judge a floorplan |
+| `make signoff` | release 1.1's sign-off and own checks, ECO 1 with its checks and sign-off, then the compact derivative's sign-off and own checks |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls. Results go to `build/`, which
