@@ -6,7 +6,11 @@ netlist (716,733 um2 entering placement, 5,460 flops), each with four threads. T
 settings of each are listed below against ``flow/variants/compact.tcl`` as committed,
 which holds those of c8. Each congestion map (``runs/compact_cN_congestion.png``) shows
 wiring demand per gcell and marks overflowed gcells with boxes; its label names the
-commit under which the run's settings were still uncommitted. Global-route figures
+commit under which the run's settings were still uncommitted. The layouts that were
+routed in detail also have a layout picture (``runs/compact_c5_layout.png``,
+``runs/compact_c6_layout.png``, and ``runs/compact_layout.png`` for c8, drawn by
+``flow/picture.tcl``); the databases of c1 to c4 were not kept, so their congestion
+maps, which draw the macros and blockages, are their only pictures. Global-route figures
 are from the flow's global route on the clock tree's database (``make VARIANT=compact
 global-route``), setup from the same session at the slow corner with estimated wires.
 
