@@ -26,7 +26,7 @@ figure                            1.1                 compact
 die                               1826.40 x 1220.94   1683.84 x 1122.66
 die area                          2,229,925 um2       1,890,380 um2
 core                              1811.04 x 1205.82   1668.48 x 1107.54
-keep-out, from                    (1552.32, 975.24)   (1430.88, 895.86)
+keep-out blockage, from           (1552.32, 975.24)   (1430.88, 895.86)
 keep-out inside the core          63,441 um2          53,775 um2
 macros                            738,737 um2         738,737 um2
 standard-cell room                1,381,610 um2       1,055,396 um2
@@ -34,15 +34,18 @@ cells entering placement          715,429 um2         716,700 um2
 utilization                       51.8%               67.9%
 ================================  ==================  ==================
 
-The keep-out is 252.96 um by 226.80 um, which covers 15% of the width (252.58 um)
-and 20% of the height (224.53 um) after snapping to the site and row grids. The
+The keep-out proper starts at (1431.26, 898.13) um, 15% of the width (252.58 um) and
+20% of the height (224.53 um) from the north-east corner. The block's blockage snaps
+to the site and row grids below that and is 252.96 um by 226.80 um. The
 cells entering placement count flops as their scan twins. The patched netlist has
 5,460 flops and 1,068 um2 more cells than the frozen one, so it needs 1,300 um2 more
 room than 1.1. The die shrinks by 15%, but the macros keep their 738,737 um2, so the
 standard-cell room shrinks by 23.6% and utilization rises from 52% to 68%. The
 requirements' 52% is the released block's starting utilization; at 52% these cells
 would need about 2.2 mm2 of die, so the outline limit sets the derivative's
-utilization, and the floorplan check holds it to 68% within two points.
+utilization. The floorplan check holds the placed design to 68%, from two points
+below to four above, since port buffers and placement repair add about 2.5 points
+(70.3% in the layout that stands).
 
 Macro places
 ------------
@@ -74,8 +77,9 @@ pair and lane channels      83.16 and 253.26 um                  the same
 halos                       5 um                                 10 um
 ==========================  ===================================  ===========================
 
-The north row needs 3 x 416.64 um west of the keep-out, which leaves 172.80 um. The
-alley west of pair 0 takes 19.2 um and the two slots share the rest 2 to 1, because
+The north row needs 3 x 416.64 um west of the keep-out, which leaves 173.28 um. The
+alley west of pair 0 takes 19.2 um and the two slots share the other 154.08 um 2 to 1,
+because
 slot 0 carries all of pair 0's routes and half of pair 1's, while pair 2's channel
 also opens east below the keep-out. In the first layout slot 0 carried 263 nets at
 the middle band and slot 1 115.
@@ -198,7 +202,9 @@ strap, and Metal5 straps over the macros. The chip feeds the straps every 150 um
 Release 1.1 dropped 0.487% (VSS) at 33.57 mW. The power stays the same, while the
 cell area per um of rail rises by the ratio of the standard-cell rooms (1.31), so the
 rail and strap currents rise by about that much, and we expect about 0.64%, well
-inside the 3% limit.
+inside the 3% limit. Sign-off measured 0.285% on VDD and 0.253% on VSS (run
+compact1), less than 1.1's figure, whose worst point has no counterpart in the
+compact layout.
 
 Repair on the routed database
 -----------------------------

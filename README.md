@@ -116,8 +116,8 @@ first layout (DR-22 to DR-27 in [doc/design_review.rst](doc/design_review.rst)),
 the eight layouts that led to it are in [runs/compact_layouts.rst](runs/compact_layouts.rst).
 
 The coefficient macros moved to the south-east corner, which removes the neck beside
-pair 3 that overflowed in 1.1, and the slots of the north row share the 172.8 um
-left west of the keep-out 2 to 1. Alleys of 19.2 um give the closed channel ends a way
+pair 3 that overflowed in 1.1, and the slots of the north row share the 154.08 um
+left west of the keep-out and the west alley 2 to 1. Alleys of 19.2 um give the closed channel ends a way
 out, and a repair stage on the routed database keeps slew, load and the trunks'
 double spacing within their limits. Figures are from sign-off run `compact1`
 (`signoff run signoff/rawang_rpc_compact.toml --record` on layout c8 of commit
