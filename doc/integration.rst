@@ -281,8 +281,9 @@ those of release 1.2. For the chip:
   every 76.8 um from x 23.04 um (VDD) and 61.44 um (VSS). The feed points for the drop
   analysis are in ``signoff/feed_points_compact.toml``, every 150 um from 75 um as
   before.
-- The scan chains, lockup latch, shift protocol and SDC files are those of release
-  1.2 in kind; the chain lengths and order come from the new placement, and the
+- The scan ports, shift protocol and SDC files are those of release 1.2. The chains
+  are stitched afresh from the new placement: eight chains of 682 or 683 flops, with
+  the one lockup latch between ``clk`` and ``cfg_clk`` now on chain 3, as the
   derivative's scan description gives them.
 - Port timing meets the same budgets. The derivative's Liberty views replace release
   1.2's, and their arcs differ with the new placement.
