@@ -110,3 +110,17 @@ Two builds of layout c8, in the working build folder and in a fresh one, gave th
 sum ``60999293...``, the one in ``handoff/compact/MANIFEST``. On the same scripts (commit
 ``7d0913b``) a fresh build folder rebuilt release 1.1 and ECO 1 to ``81664b5d...`` and
 ``ec7cff35...``, the sums of their manifests.
+
+``make signoff`` on a clean checkout of commit ``ba01087`` (74 minutes on this
+machine) rebuilt all three levels from synthesis and gave::
+
+    SIGNOFF PASS rawang_rpc: 30 passed; not applicable: lock, frozen, levels, faults
+    own checks: 18 passed, 0 failed
+    ECO checks: 7 passed, 0 failed
+    SIGNOFF PASS rawang_rpc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS rawang_rpc_compact: 30 passed; not applicable: lock, frozen, levels, faults
+    own checks: 15 passed, 0 failed
+
+with the GDS sums ``81664b5d...``, ``ec7cff35...`` and ``60999293...`` of the three
+manifests. The ECO's sign-off in that run judged the new goals (98 cells added of at
+most 125, 203 nets rerouted of at most 255).

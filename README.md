@@ -145,8 +145,11 @@ names a make target; `make VARIANT=compact TARGET` runs each own check.
 | hand-off views | within 20 ps of the block, both modes | 3.6 ps worst | `make VARIANT=compact check-model` |
 | hand-off GDS | rebuilds to the same bytes | sha256 `60999293...`, equal in two builds | [runs/compact_signoff.rst](runs/compact_signoff.rst) |
 
-Status: signed off. Run `compact1` gave SIGNOFF PASS (30 passed), the derivative's
-own checks pass (15 of 15), and the release run `crel1`
+Status: signed off. `make signoff` on a clean checkout of commit `ba01087` rebuilt
+release 1.1, ECO 1 and the derivative from synthesis in 74 minutes and gave SIGNOFF
+PASS at all three levels (30, 31 and 30 passed), with the own checks 18 of 18, the
+ECO's 7 of 7 and the derivative's 15 of 15, and the three GDS sums of the manifests
+(`81664b5d...`, `ec7cff35...`, `60999293...`). Run `compact1` gave SIGNOFF PASS (30 passed), and the release run `crel1`
 (`--release`, 32 passed, the eleven release faults planted in the derivative's build
 and caught, record matched) passed. Nothing is pending. The derivative's views are under `handoff/compact`, and the integration
 notes give its outline, pin places and what differs from release 1.2. Open on the
