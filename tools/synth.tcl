@@ -53,7 +53,14 @@ if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
     }
     set sources $copied
 }
-read_slang -top $top {*}$sources
+# defines of a grade, none for the releases
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -D $define
+    }
+}
+read_slang -top $top {*}$defines {*}$sources
 
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

@@ -17,14 +17,16 @@ PNR := laypnr -exit -no_splash
 SIM := poppy sim
 # The kit's models carry zero delays, so their timing checks would fire on every shared edge.
 SIM_CELLS := $(SIM) -nospecify
+# the simulator's flags for defines: $(1) names
+SIM_DEFINES = $(foreach define,$(1),+define+$(define))
 
 # equivalence
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv.yaml
 EQUIV_REMOVED_PORTS := scan_out
 
-# The reference of the RTL, without the ports that scan adds: $(1) folder, $(2) sources.
-EQUIV_REFERENCE = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+# The reference of the RTL, without the ports that scan adds: $(1) folder, $(2) sources, $(3) defines if any.
+EQUIV_REFERENCE = $(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach define,$(3),-D $(define)) \
     $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
     --findings $(1)/findings.txt -o $(1)/ref.v $(2)
 
