@@ -187,11 +187,40 @@ proc grow_delay_chain {net cell name origin measure goal} {
 
 # SRAM clock tree
 # The SRAM clock pins get a tree of their own, whose root buffer stands beside the clock port. Delay
-# buffers behind that root then set the mean SRAM arrival sram_clock_lead ahead of the mean register
-# arrival at the slow corner.
-set sram_clock_lead 0.6
+# buffers then set the mean SRAM arrival sram_clock_lead ahead of the mean register arrival at the slow
+# corner: behind the SRAM root, or with sram_lead_delay "registers" ahead of the register tree, for a
+# lead that the SRAM tree alone cannot give.
 set sram_clock_cell sg13g2_buf_8
 set sram_delay_cell sg13g2_buf_2
+# Lead of the SRAM pins on the registers of their clock at the slow corner
+proc sram_lead {port pins} {
+    return [expr {[mean_clock_arrival $port slow] - [mean_arrival $pins slow]}]
+}
+
+# Delay buffers between the port and the register tree, east of the SRAM root, until the lead is
+# sram_clock_lead. The first buffer takes every load of the port net but the SRAM root.
+proc delay_register_tree {port sram_net pins cell origin} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq $sram_net} continue
+        if {[output_net [$iterm getInst]] eq $sram_net} continue
+        pin_name $iterm
+    }]
+    lassign $origin x y
+    set x [expr {$x + $::delay_pitch}]
+    set lead [sram_lead $port $pins]
+    if {$lead >= $::sram_clock_lead} {
+        return [list 0 [mean_arrival $pins slow]]
+    }
+    set first [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+        -buffer_name ${port}_register_delay_0 -net_name ${port}_register_delay_0]
+    estimate_parasitics -placement
+    lassign [grow_delay_chain [output_net [sta::sta_to_db_inst $first]] $cell ${port}_register_delay [list $x $y] \
+        [list sram_lead $port $pins] $::sram_clock_lead] count lead
+    return [list [expr {$count + 1}] [mean_arrival $pins slow]]
+}
+
 dict for {port pins} $sram_clock_pins {
     set port_net [[$block findBTerm $port] getNet]
     set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -205,9 +234,13 @@ dict for {port pins} $sram_clock_pins {
     estimate_parasitics -placement
 
     set register_mean [mean_clock_arrival $port slow]
-    set target [expr {$register_mean - $sram_clock_lead}]
-    lassign [grow_delay_chain $sram_net $sram_delay_cell ${port}_sram_delay [list $root_x $root_y] \
-        [list mean_arrival $pins slow] $target] delay_buffers sram_mean
+    if {$sram_lead_delay eq "registers"} {
+        lassign [delay_register_tree $port $sram_net $pins $sram_delay_cell [list $root_x $root_y]] delay_buffers sram_mean
+    } else {
+        set target [expr {$register_mean - $sram_clock_lead}]
+        lassign [grow_delay_chain $sram_net $sram_delay_cell ${port}_sram_delay [list $root_x $root_y] \
+            [list mean_arrival $pins slow] $target] delay_buffers sram_mean
+    }
     set register_mean [mean_clock_arrival $port slow]
     puts [format "cts: %d SRAM clock pins of %s at %.3f ns with %d delay buffers, %.3f ns ahead of the registers' mean %.3f ns (slow)" \
         [llength $pins] $port $sram_mean $delay_buffers [expr {$register_mean - $sram_mean}] $register_mean]

@@ -102,6 +102,12 @@ set macro_strap_width 1.0
 set macro_strap_periods 8
 set rail_jog_layer Metal4
 
+# clock tree
+# mean SRAM clock arrival ahead of the mean register arrival at the slow corner, in ns, and where its
+# delay buffers stand: behind the SRAM tree's root (sram) or ahead of the register tree (registers)
+set sram_clock_lead 0.6
+set sram_lead_delay sram
+
 # manufacturability rules
 set padding_min_signal_pins 5
 set padding_sites 1
