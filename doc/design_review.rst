@@ -6,8 +6,9 @@ only the requirements and the plan. Each finding below has its failing case, the
 that is now in the specification, and the test or run that covers it. Rows DR-14 to
 DR-17 come from a second review of the plan, DR-18 from the first floorplan, and the
 rows DR-19 and DR-20 from reading the signed-off block as chip integration would,
-DR-21 from the review of ECO 1, and DR-22 to DR-27 from the review of the compact
-derivative's plan (:doc:`compact`) before its first layout. Bench runs are named by their ``+test=`` argument (see ``design.json``).
+DR-21 from the review of ECO 1, DR-22 to DR-27 from the review of the compact
+derivative's plan (:doc:`compact`) before its first layout, and DR-28 to DR-32 from the
+review of the fast grade's plan (:doc:`fast`) before its RTL changes. Bench runs are named by their ``+test=`` argument (see ``design.json``).
 
 Findings
 --------
@@ -260,3 +261,52 @@ Findings
      - low
      - Figures corrected. The channel middles stay blocked.
      - floorplan of c6
+   * - DR-28
+     - Fast plan. The lead was derived from the load axis of the tile macro's Liberty
+       only. The clock-slew axis reaches 6.69 ns, and fast1 and fast2 show that a read
+       needs about 0.8 ns of lead, so a macro at the lower end of the planned 1.0 ns
+       +-0.2 ns would miss by 0.01 ns, more with the skew of its own capture registers.
+     - medium
+     - Derivation from the measured clock slew at the macros (64 to 124 ps), and the
+       macro clock check holds every SRAM pin to 0.9 to 1.2 ns ahead of the register
+       mean. Sign-off times each of the 256 tile reads.
+     - ``make VARIANT=fast macro-clock`` on the routed database, and the tile-read
+       paths in sign-off's timing
+   * - DR-29
+     - Fast plan. The macro setup was quoted as negative for every input, but A_MEN,
+       A_WEN and A_REN need +0.14 to +0.97 ns at the slow corner. The hold and
+       clock-to-output figures of the 64x64 macro were misquoted, and the coefficient
+       macros' address and enable side had no path class.
+     - low
+     - Figures corrected in the budget, and the coefficient macros' inputs added with
+       their fast2 slack (over 2 ns).
+     - fast layout runs and sign-off timing of the macro pins at both corners
+   * - DR-30
+     - Fast plan. The point input's new stages let a freed buffer entry take another
+       point, so the unit holds five points, not four, and the plan did not say that
+       the tag, set, slot and phase travel through the new stages. A point with
+       ``pt_tlast`` whose tag and slot were read late would leave with the next tile's.
+     - medium
+     - The plan states the stage contents (every field travels with its half-point
+       under the same stall), the capacity of five points, 17 points between the
+       ports, and the bound of 14 on the 4-bit use counters.
+     - point input unit test (order, fields and the count held, under stalls and
+       ``pt_tvalid`` gaps) and the bench's tile-swap and back-pressure runs at the
+       grade's period
+   * - DR-31
+     - Fast plan. No reset rule for the new registers. A stage valid bit left without
+       reset would pair a stale line with the next sample after ``rst_n`` and admit a
+       point that no transfer brought, whose result would then wrap the use counters.
+     - medium
+     - Every new valid bit is reset by ``rst_n``, data and partial products are not.
+     - four-state reset check of the grade's RTL, the point input unit test with a
+       reset in each new stage, and the bench's core reset run at the grade's period
+   * - DR-32
+     - Fast plan. The area estimate mixed the pre-scan area with the scan-inserted
+       utilization (665,000 um2 is 47.5% of the free core, not 53.3%), the flop count
+       did not add up, and the plan did not say that the grade starts above the
+       requirements' 52%.
+     - low
+     - Estimate derived from the scan-inserted area (742,000 um2, 53.0%), and the
+       deviation stated with its reason. The floorplan check holds the grade to 53%.
+     - ``make VARIANT=fast check`` (also in CI)
