@@ -14,8 +14,9 @@ TOP := rawang_rpc
 BUILD ?= build
 THREADS ?= 4
 
-# A derivative (VARIANT=compact) lays out the patched sources of the ECO afresh, with the settings of
-# flow/variants/$(VARIANT).tcl over flow/settings.tcl, in a build folder and sign-off level of its own.
+# A derivative (VARIANT=compact or fast) lays out the patched sources of the ECO afresh, with the settings of
+# flow/variants/$(VARIANT).tcl over flow/settings.tcl, in a build folder and sign-off level of its own. The fast
+# grade also builds those sources with its define and its own clock periods.
 VARIANT ?=
 LEVEL := $(TOP)$(if $(VARIANT),_$(VARIANT))
 VARIANT_SETTINGS := $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
@@ -25,7 +26,7 @@ D := $(BUILD)/$(LEVEL)
 include tools/tools.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/func.sdc
+FUNC_SDC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 CONFIG := signoff/$(LEVEL).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -44,6 +45,17 @@ LEVEL_RTL = $(RTL)
 LEVEL_RTL_DIR :=
 endif
 
+# The fast grade: its define selects the grade's pipeline stages in the RTL, and its functional constraints are
+# those of constraints/func.sdc with its clock periods, in ns for clk and cfg_clk.
+GRADE_DEFINES := $(if $(filter fast,$(VARIANT)),RAWANG_FAST)
+GRADE_PERIODS := 6.666 13.332
+ifneq ($(GRADE_DEFINES),)
+SDC := $(D)/constraints/func.sdc
+LEVEL_SOURCES := $(D)/design.json
+else
+SDC := $(FUNC_SDC)
+endif
+
 # Empty builds the lane count of the package.
 LANES ?=
 
@@ -57,7 +69,7 @@ FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl flow
 
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case \
-    compact-place compact-check compact-signoff-early
+    compact-place compact-check compact-signoff-early fast-bench fast-unit fast-place fast-check fast-signoff-early
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
@@ -79,7 +91,36 @@ hashes = sha256sum $(1)
 # synthesis
 synth: $(D)/synth/$(TOP).v
 
-ifneq ($(VARIANT),)
+ifneq ($(GRADE_DEFINES),)
+# The grade synthesizes the patched sources with its define, for its clock.
+$(D)/synth.inputs: $(ECO_SRC)/design.json $(SDC) FORCE
+	$(call stamp,$(call hashes,$(LEVEL_RTL) $(SDC) $(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES) defines $(GRADE_DEFINES)'; $(SYNTH_VERSION))
+
+$(D)/synth/$(TOP).v: $(D)/synth.inputs
+	@rm -rf $(D)/synth
+	@mkdir -p $(D)/synth
+	@echo "synthesis of $(LEVEL) with $(GRADE_DEFINES)"
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(LEVEL_RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(D)/synth SYNTH_THREADS=$(THREADS) SYNTH_LANES=$(LANES) \
+	    SYNTH_DEFINES="$(GRADE_DEFINES)" $(SYNTH_RUN) > $(D)/synth.log 2>&1 || { tail -30 $(D)/synth.log; exit 1; }
+	@cat $(D)/synth/summary.txt
+
+# The grade's functional constraints: the clock periods replaced, and the reset bound kept at half a core period
+$(D)/constraints/func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@set -- $(GRADE_PERIODS); \
+	sed -e "1s/.*/& of the fast grade, made by the Makefile from $(subst /,\/,$(FUNC_SDC)) with the grade's periods/" \
+	    -e "s/^create_clock -name clk -period 8\.333 /create_clock -name clk -period $$1 /" \
+	    -e "s/^create_clock -name cfg_clk -period 16\.666 /create_clock -name cfg_clk -period $$2 /" \
+	    -e "s/^set_max_delay 4\.0 -ignore_clock_latency -from \[get_ports {rst_n cfg_rst_n}\]/set_max_delay 3.3 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]/" \
+	    $< > $@.new
+	@test $$(grep -c -e "-period $(word 1,$(GRADE_PERIODS)) " -e "-period $(word 2,$(GRADE_PERIODS)) " -e "^set_max_delay 3\.3 " $@.new) -eq 3 \
+	    || { echo "$(FUNC_SDC) no longer has the clocks or the reset bound that the grade replaces"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The grade's design description for sign-off: the ECO's, with the define and the grade's periods
+$(D)/design.json: $(ECO_SRC)/design.json $(SDC) scripts/grade_design.py
+	@python3 scripts/grade_design.py $(ECO)/design.json $@ --define $(GRADE_DEFINES) --periods $(GRADE_PERIODS) --sdc $(SDC)
+else ifneq ($(VARIANT),)
 # A derivative takes the netlist of the patched sources as the ECO synthesizes them.
 $(D)/synth/$(TOP).v: $(ECO)/synth/$(TOP).v
 	@rm -rf $(D)/synth
@@ -164,18 +205,18 @@ unit:
 
 # four-state simulation: no control output unknown after reset
 reset-xcheck: $(LEVEL_SOURCES)
-	@SIM="$(SIM_CELLS)" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck $(LEVEL_RTL_DIR)
+	@SIM="$(SIM_CELLS)$(if $(GRADE_DEFINES), $(call SIM_DEFINES,$(GRADE_DEFINES)))" tclsh scripts/reset_xcheck.tcl $(D)/reset_xcheck $(LEVEL_RTL_DIR)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(D)/equiv/passed
 
 $(D)/equiv.inputs: $(PLACED).v $(LEVEL_SOURCES) FORCE
-	$(call stamp,$(call hashes,$(LEVEL_RTL) $(PLACED).v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION))
+	$(call stamp,$(call hashes,$(LEVEL_RTL) $(PLACED).v $(EQUIV_JOB) tools/drop_ports.py tools/tools.mk); $(EQUIV_VERSION); echo '$(GRADE_DEFINES)')
 
 $(D)/equiv/passed: $(D)/equiv.inputs
 	@rm -rf $(D)/equiv
 	@mkdir -p $(D)/equiv/in
-	@$(call EQUIV_REFERENCE,$(D)/equiv/in,$(LEVEL_RTL)) > $(D)/equiv/reference.log 2>&1 || { tail -20 $(D)/equiv/reference.log; exit 1; }
+	@$(call EQUIV_REFERENCE,$(D)/equiv/in,$(LEVEL_RTL),$(GRADE_DEFINES)) > $(D)/equiv/reference.log 2>&1 || { tail -20 $(D)/equiv/reference.log; exit 1; }
 	@$(call EQUIV_NETLIST,$(PLACED).v,$(D)/equiv/in/net.v)
 	@cp -r $(D)/synth/stages $(D)/equiv/in/stages
 	@$(call EQUIV_JOB_FILE,$(D)/equiv)
@@ -195,8 +236,9 @@ signoff-ci: signoff-function signoff-early
 LAYOUT_CHECKS := reset-xcheck check scan-sim-final macro-clock check-rules check-rules-case \
     check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case \
     check-case scan-sim-case
-# A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources.
-OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
+# A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources; the fast grade adds the
+# unit tests of the stages that its define selects.
+OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),fast-unit),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -207,13 +249,14 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.1, ECO 1 and the compact derivative, each signed off and its own checks run
+# release 1.1, ECO 1, the compact derivative and the fast grade, each signed off and its own checks run
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory VARIANT= signoff-level || status=1; \
 	$(MAKE) --no-print-directory VARIANT= eco || status=1; \
 	signoff run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory VARIANT=compact signoff-level || status=1; \
+	$(MAKE) --no-print-directory VARIANT=fast signoff-level || status=1; \
 	exit $$status
 
 signoff-level: $(D)/finish.odb $(D)/final.gds handoff
@@ -239,6 +282,23 @@ compact-check:
 	@$(MAKE) --no-print-directory VARIANT=compact check
 compact-signoff-early:
 	@$(MAKE) --no-print-directory VARIANT=compact signoff-early
+
+# the fast grade in CI: its bench at its period, the unit tests of its stages, its flow through global placement,
+# the floorplan and scan check and the early sign-off
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+
+.PHONY: fast-bench fast-unit fast-place fast-check fast-signoff-early
+fast-bench:
+	@$(MAKE) --no-print-directory VARIANT=fast $(BUILD)/$(TOP)_fast/design.json
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_fast.bench
+fast-unit: $(ECO_SRC)/design.json
+	@sh tests/unit/fast/run.sh $(ECO_SRC)/rtl $(BUILD)/$(TOP)_fast/unit
+fast-place:
+	@$(MAKE) --no-print-directory VARIANT=fast place
+fast-check:
+	@$(MAKE) --no-print-directory VARIANT=fast check
+fast-signoff-early:
+	@$(MAKE) --no-print-directory VARIANT=fast signoff-early
 
 clean:
 	rm -rf $(D) build/signoff/$(LEVEL) build/signoff/$(LEVEL).early
@@ -588,7 +648,7 @@ unit-cases:
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests doc constraints design.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_SDC := $(ECO_SRC)/$(SDC)
+ECO_SDC := $(ECO_SRC)/$(FUNC_SDC)
 ECO_SDC_SHIFT := $(ECO_SRC)/$(SDC_SHIFT)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-layout eco-gds eco-checks eco-equiv eco-scan-sim eco-reset-xcheck \
@@ -615,7 +675,7 @@ $(ECO_SRC)/design.json: $(ECO)/source.inputs
 eco-synth: $(ECO)/synth/$(TOP).v
 
 $(ECO)/synth.inputs: $(ECO_SRC)/design.json FORCE
-	$(call stamp,(cd $(ECO_SRC) && $(call hashes,$(RTL) $(SDC))); $(call hashes,$(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
+	$(call stamp,(cd $(ECO_SRC) && $(call hashes,$(RTL) $(FUNC_SDC))); $(call hashes,$(SYNTH_SCRIPT)); echo '$(SYNTH_RUN) lanes $(LANES)'; $(SYNTH_VERSION))
 
 $(ECO)/synth/$(TOP).v: $(ECO)/synth.inputs
 	@rm -rf $(ECO)/synth

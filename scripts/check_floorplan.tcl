@@ -3,7 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 
-# targets of the plan, and of the compact derivative where FLOW_VARIANT names it
+# targets of the plan, and of the compact derivative or the fast grade where FLOW_VARIANT names it
 set targets {
     core_utilization        0.52
     outline_aspect          1.5
@@ -21,6 +21,7 @@ set targets {
     scan_chain_count        8
 }
 set utilization_margin {0.02 0.06}
+set placed_utilization {}
 set outline_area_max {}
 set target_stack_place centre
 set target_alleys {0.0 0.0}
@@ -36,6 +37,12 @@ switch -- $variant {
         set target_stack_place east
         set target_alleys {19.2 19.2}
         dict set targets macro_halo 5.0
+    }
+    fast {
+        # The outline is release 1.1's, sized at 52%; the grade's faster cells and new stages fill 53% of it.
+        set placed_utilization 0.53
+        set utilization_margin {0.02 0.04}
+        set outline_area_max 2250000.0
     }
     default { error "check_floorplan: no targets for the variant $variant" }
 }
@@ -166,10 +173,11 @@ lassign $keepout kx0 ky0
 set keepout_core [expr {[um [expr {[$core xMax] - max($kx0, [$core xMin])}]] * [um [expr {[$core yMax] - max($ky0, [$core yMin])}]]}]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_core}]
 set utilization [expr {$twin_area / $free}]
+set planned [expr {$placed_utilization eq "" ? $core_utilization : $placed_utilization}]
 lassign $utilization_margin below above
-expect {$utilization >= $core_utilization - $below && $utilization <= $core_utilization + $above} \
+expect {$utilization >= $planned - $below && $utilization <= $planned + $above} \
     [format "utilization %.1f%% with scan flops (%.1f%% as placed) of %.0f um2, plan %.0f%%" \
-    [expr {100 * $utilization}] [expr {100 * $cell_area / $free}] $free [expr {100 * $core_utilization}]]
+    [expr {100 * $utilization}] [expr {100 * $cell_area / $free}] $free [expr {100 * $planned}]]
 
 # keep-out: no rows, cells, macros or pins, and Metal1 to Metal5 blocked
 set rows_inside 0
