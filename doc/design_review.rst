@@ -307,6 +307,8 @@ Findings
        did not add up, and the plan did not say that the grade starts above the
        requirements' 52%.
      - low
-     - Estimate derived from the scan-inserted area (742,000 um2, 53.0%), and the
-       deviation stated with its reason. The floorplan check holds the grade to 53%.
+     - Estimate derived from the scan-inserted area (742,000 um2, 53.7% of the 1.1
+       outline's free core, about 55.7% once placed), and the deviation stated with
+       its reason. The floorplan sets 1.1's die size, and the floorplan check holds the
+       grade to that die and to 55.7% placed.
      - ``make VARIANT=fast check`` (also in CI)

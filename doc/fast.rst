@@ -28,8 +28,9 @@ We timed three databases at 6.666 ns, each extracted with the same capacitance s
 as sign-off (12% up at the slow corner) and each endpoint sorted into a path class by
 the instance names at its ends. The first is release 1.1's routed database as it
 stands, synthesized and repaired for 8.333 ns. The second (run fast1) is the patched
-sources synthesized at 6.666 ns with the frozen synthesis settings and laid out on the
-1.1 floorplan with the 1.1 flow. The third (run fast2) is the same netlist with the
+sources synthesized at 6.666 ns with the frozen synthesis settings and laid out with
+the 1.1 flow and floorplan. Its outline was sized by the 1.1 rule at 52% and came out
+0.9% larger than 1.1's (1836.96 x 1224.72 um), which the grade's layouts no longer do. The third (run fast2) is the same netlist with the
 SRAM clocks a nanosecond ahead of the registers (see below). Worst setup slack of each
 class, func mode, slow corner:
 
@@ -285,17 +286,20 @@ Size and utilization
 
 Synthesis of the patched sources for 6.666 ns gave 46,355 cells (1,916 of them
 buffers), 1,074 more than for 8.333 ns, with 648,411 um2 of standard cells before
-scan. With the flops counted as their scan twins that is 728,400 um2, 52.0% of the
-1.1 outline's free core of 1,400,772 um2 (fast1 at the floorplan). Change 1 replaces
+scan. With the flops counted as their scan twins that is 728,400 um2, 52.7% of the
+free core of the 1.1 outline, 1,382,042 um2 (core less macros and keep-out), and
+placement with its port buffers and repair brings it to 54.7% (the unchanged
+sources placed on the 1.1 outline). Change 1 replaces
 the 74 product flops of the generator by 112 partial-product flops (18 x 10 and 18 x 8
 for the square, 20 x 10 and 20 x 8 for the cube). Change 2 adds the feed stage (89
 flops), the two partial products of 33 bits and the fields that travel with them (about
 90 flops). About 220 flops more, at 64 um2 each as scan flops, add some 14,000 um2,
-so the grade should enter placement with about 46,700 cells, 742,000 um2 and 53.0%
-utilization. The outline is that of release 1.1 by the specification's limits, so the
-grade starts one point above the requirements' 52%, which it gets from the faster and
-larger cells and the new stages. The floorplan check holds the placed design to 53%,
-from two points below to four above, for repair and buffers.
+so the grade should enter placement with about 46,700 cells, 742,000 um2 and 53.7%
+utilization, and stand at about 55.7% once placed. The outline is that of release
+1.1 by the specification's limits, and the floorplan sets that die size rather than
+sizing one from the utilization, so the grade starts about two points above the
+requirements' 52%, from its faster and larger cells and its new stages. The floorplan
+check holds the placed design to 55.7%, from two points below to four above.
 
 Power and drop
 --------------

@@ -82,7 +82,10 @@ proc free_area {height} {
         * ($keepout_height_fraction * $height - $core_margin_y)}]
     return [expr {$core - $keepout - $macro_area}]
 }
-if {$outline_area eq ""} {
+if {$die_size ne ""} {
+    set core_width [expr {[lindex $die_size 0] - 2 * $core_margin_x}]
+    set core_height [expr {[lindex $die_size 1] - 2 * $core_margin_y}]
+} elseif {$outline_area eq ""} {
     set needed [expr {$cell_area / $core_utilization}]
     set low 100.0
     set high 20000.0

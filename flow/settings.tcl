@@ -21,10 +21,11 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan: outline and keep-out
 # With no outline area the outline is sized from the utilization, else it is the largest 3:2 outline on
-# the row and site grids within that area.
+# the row and site grids within that area. A die size, in um on those grids, wins over both.
 set core_utilization 0.52
 set outline_aspect 1.5
 set outline_area {}
+set die_size {}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set keepout_width_fraction 0.15

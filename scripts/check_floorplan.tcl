@@ -23,6 +23,7 @@ set targets {
 set utilization_margin {0.02 0.06}
 set placed_utilization {}
 set outline_area_max {}
+set target_die {}
 set target_stack_place centre
 set target_alleys {0.0 0.0}
 set target_east_pair {}
@@ -39,10 +40,11 @@ switch -- $variant {
         dict set targets macro_halo 5.0
     }
     fast {
-        # The outline is release 1.1's, sized at 52%; the grade's faster cells and new stages fill 53% of it.
-        set placed_utilization 0.53
+        # The die is release 1.1's; the grade's faster cells and new stages fill about 55.7% of it once placed.
+        set placed_utilization 0.557
         set utilization_margin {0.02 0.04}
         set outline_area_max 2250000.0
+        set target_die {1826.40 1220.94}
     }
     default { error "check_floorplan: no targets for the variant $variant" }
 }
@@ -134,6 +136,10 @@ proc grow {box left bottom right top} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {abs($aspect / $outline_aspect - 1) < 0.01} [format "outline %.2f x %.2f um, aspect %.3f" \
     [um [$die dx]] [um [$die dy]] $aspect]
+if {$target_die ne ""} {
+    expect {abs([um [$die dx]] - [lindex $target_die 0]) < 1e-3 && abs([um [$die dy]] - [lindex $target_die 1]) < 1e-3} \
+        [format "die %.2f x %.2f um, plan %.2f x %.2f" [um [$die dx]] [um [$die dy]] {*}$target_die]
+}
 if {$outline_area_max ne ""} {
     set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
     expect {$die_area <= $outline_area_max} [format "die area %.0f um2, at most %.0f" $die_area $outline_area_max]
