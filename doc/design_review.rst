@@ -288,8 +288,9 @@ Findings
        ``pt_tlast`` whose tag and slot were read late would leave with the next tile's.
      - medium
      - The plan states the stage contents (every field travels with its half-point
-       under the same stall), the capacity of five points, 17 points between the
-       ports, and the bound of 14 on the 4-bit use counters.
+       under the same stall). A count of the points held keeps ``pt_tready`` low at
+       four, so the specification's 16 points between the ports stand. The first RTL
+       without that count failed the bench's back-pressure run (17 points).
      - point input unit test (order, fields and the count held, under stalls and
        ``pt_tvalid`` gaps) and the bench's tile-swap and back-pressure runs at the
        grade's period

@@ -159,9 +159,10 @@ left as it was.
    line or sample phase, and the scaling product is built as two partial products
    (the reciprocal split at bit 8), added in a stage of its own that carries the same
    fields. The pipeline still stalls as a whole and still takes the line and then the
-   sample, and a point reaches ``point_context`` two cycles later than in 1.2. Called
-   for by fast2 (buffer head to offset difference, -0.053 ns) and fast1 (scaling
-   product, +0.055 ns).
+   sample, and a point reaches ``point_context`` two cycles later than in 1.2. A count
+   of the points held keeps ``pt_tready`` low at four points (see below). Called for by
+   fast2 (buffer head to offset difference, -0.053 ns) and fast1 (scaling product,
+   +0.055 ns).
 
 The valid bit of every new stage is reset by ``rst_n``, as the valid bits before it
 are. The data and partial-product registers have no reset, because a valid bit
@@ -218,15 +219,14 @@ bound of 320 lane cycles at two lanes, and the four iterations stay four. Change
 two cycles before the context, outside the loop, so it moves every result two cycles
 later and changes no rate.
 
-Change 2 also lets the point input hold one point more. A buffer entry is freed when
-the sample of its point is fed into the stages, and the stages from the feed to the
-add now hold four half-points. With the admission stage stalled, the point input holds
-the point waiting for a context, two points in the stages and two in the buffer, so
-five points against four in 1.2, and at most 17 points lie between the point port and
-the result port. The slot and set use counters (4 bits, points accepted whose result
-has not entered the result FIFO) count those five and the admitted points ahead of the
-FIFO, which are at most the four contexts, the four entries of the map's queue and the
-one point in the map's multiplier, so at most 14.
+The new stages could let the point input hold one point more. A buffer entry is
+freed when the sample of its point is fed into the stages, and the stages from the
+feed to the add hold four half-points, so with the admission stage stalled the unit
+could hold the point waiting for a context, two points in the stages and two in the
+buffer. That would put 17 points between the point port and the result port, against
+the specification's 16. In the grade a count of the points between acceptance and
+admission therefore also holds ``pt_tready`` low while four are held, as in 1.2. The
+rate is unchanged, because the evaluator takes a point only every 160 cycles.
 
 Lookup stages
 -------------
