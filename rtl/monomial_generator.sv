@@ -4,7 +4,9 @@
 // presented two cycles earlier, in the RPC00B order with every product truncated to 16 fraction bits.
 // The square multiplier forms terms 4 to 9 and keeps s l, s^2, l^2 and h^2, from which the cube
 // multiplier forms terms 10 to 19. Both products are registered in the first cycle, and the second
-// truncates them and picks the term. Term 0 gives 1.0, which the lanes do not multiply.
+// truncates them and picks the term. Term 0 gives 1.0, which the lanes do not multiply. The fast grade
+// registers each product as two partial products, its right operand split at bit 10, and adds them in the
+// second cycle.
 import rawang_pkg::*;
 
 module monomial_generator (
@@ -37,11 +39,23 @@ module monomial_generator (
   norm_t square_right;
   mono_t cube_left;
   norm_t cube_right;
+`ifdef RAWANG_FAST
+  logic signed [27:0] square_low_q;
+  logic signed [25:0] square_high_q;
+  logic signed [29:0] cube_low_q;
+  logic signed [27:0] cube_high_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the fraction bits below 2^-16 are dropped, and a cube always fits 20 bits
+  logic signed [35:0] square_sum;
+  logic signed [37:0] cube_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+`else
   /* verilator lint_off UNUSEDSIGNAL */
   // the fraction bits below 2^-16 are dropped, and a cube always fits 20 bits
   logic signed [35:0] square_product_q;
   logic signed [37:0] cube_product_q;
   /* verilator lint_on UNUSEDSIGNAL */
+`endif
   mono_t square;
   mono_t cube;
 
@@ -104,6 +118,22 @@ module monomial_generator (
     endcase
   end
 
+`ifdef RAWANG_FAST
+  // partial products, low 10 bits of the right operand unsigned and the high 8 signed
+  always_ff @(posedge gated_clk) begin
+    product_term_q <= term;
+    square_low_q <= 28'(square_left) * 28'($signed({1'b0, square_right[9:0]}));
+    square_high_q <= 26'(square_left) * 26'($signed(square_right[17:10]));
+    cube_low_q <= 30'(cube_left) * 30'($signed({1'b0, cube_right[9:0]}));
+    cube_high_q <= 28'(cube_left) * 28'($signed(cube_right[17:10]));
+  end
+
+  // products, truncated to 16 fraction bits
+  assign square_sum = (36'(square_high_q) <<< 10) + 36'(square_low_q);
+  assign cube_sum = (38'(cube_high_q) <<< 10) + 38'(cube_low_q);
+  assign square = square_sum[35:16];
+  assign cube = cube_sum[35:16];
+`else
   // products
   always_ff @(posedge gated_clk) begin
     product_term_q <= term;
@@ -114,6 +144,7 @@ module monomial_generator (
   // truncated to 16 fraction bits
   assign square = square_product_q[35:16];
   assign cube = cube_product_q[35:16];
+`endif
 
   // second-order terms kept for the cubes
   always_ff @(posedge gated_clk) begin

@@ -3,7 +3,9 @@
 // saturation) takes the line of the head point and the sample in the next cycle, and
 // the whole pipeline stalls while the admitted point waits for a context. The point
 // takes the current tile's slot and set at the port, and a point with pt_tlast
-// retires the current tile.
+// retires the current tile. The fast grade registers the head point's half and its set
+// constants in a feed stage ahead of the offset, and forms the scaling product from two
+// partial products that a stage of its own adds, so a point is admitted two cycles later.
 import rawang_pkg::*;
 
 module point_input (
@@ -55,6 +57,10 @@ module point_input (
   logic               buffer_tail;
   logic [1:0]         buffer_count;
   logic [1:0]         buffer_count_next;
+`ifdef RAWANG_FAST
+  logic [2:0]         point_count;
+  logic [2:0]         point_count_next;
+`endif
   logic               buffer_pop;
   point_t             head_point;
   logic               advance;
@@ -63,6 +69,18 @@ module point_input (
   logic [23:0]        feed_value;
   logic [23:0]        feed_offset;
 
+`ifdef RAWANG_FAST
+  logic               fed_valid;
+  logic               fed_sample;
+  tag_t               fed_tag;
+  logic               fed_set;
+  logic               fed_slot;
+  logic [23:0]        fed_value;
+  logic [23:0]        fed_offset;
+  logic [15:0]        fed_recip;
+  logic [4:0]         fed_shift;
+
+`endif
   logic               offset_valid;
   logic               offset_sample;
   tag_t               offset_tag;
@@ -78,7 +96,20 @@ module point_input (
   logic               scale_set;
   logic               scale_slot;
   logic [4:0]         scale_shift;
+`ifdef RAWANG_FAST
+  logic signed [32:0] scale_low;
+  logic signed [32:0] scale_high;
+
+  logic               add_valid;
+  logic               add_sample;
+  tag_t               add_tag;
+  logic               add_set;
+  logic               add_slot;
+  logic [4:0]         add_shift;
+  logic signed [41:0] add_product;
+`else
   logic signed [41:0] scale_product;
+`endif
 
   logic signed [41:0] shifted;
   norm_t              normalized;
@@ -96,6 +127,22 @@ module point_input (
   // while the tile state moves on.
   assign buffer_count_next = buffer_count + 2'(point_accept) - 2'(buffer_pop);
 
+`ifdef RAWANG_FAST
+  // The stages from the feed to the add can hold two points, so ready also keeps the
+  // points held here, from acceptance to admission, at four. A fifth would break the
+  // bound of 16 points between the point port and the result port.
+  assign point_count_next = point_count + 3'(point_accept) - 3'(admit_valid && admit_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_tready <= 1'b0;
+      point_count <= '0;
+    end else begin
+      pt_tready <= run && tile_current && (current_set == active_set) && !tile_retire && (buffer_count_next < 2'd2) && (point_count_next < 3'd4);
+      point_count <= point_count_next;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pt_tready <= 1'b0;
@@ -103,6 +150,7 @@ module point_input (
       pt_tready <= run && tile_current && (current_set == active_set) && !tile_retire && (buffer_count_next < 2'd2);
     end
   end
+`endif
 
   // input buffer
   assign advance = !admit_valid || admit_ready;
@@ -136,6 +184,52 @@ module point_input (
   assign feed_value = feed_sample ? head_point.sample : head_point.line;
   assign feed_offset = feed_sample ? sample_offset[head_point.set] : line_offset[head_point.set];
 
+`ifdef RAWANG_FAST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_sample <= 1'b0;
+      fed_valid <= 1'b0;
+      offset_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      add_valid <= 1'b0;
+      admit_valid <= 1'b0;
+    end else if (advance) begin
+      feed_sample <= feed_valid && !feed_sample;
+      fed_valid <= feed_valid;
+      offset_valid <= fed_valid;
+      scale_valid <= offset_valid;
+      add_valid <= scale_valid;
+      admit_valid <= add_valid && add_sample;
+    end
+  end
+
+  // feed
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      fed_sample <= feed_sample;
+      fed_tag <= head_point.tag;
+      fed_set <= head_point.set;
+      fed_slot <= head_point.slot;
+      fed_value <= feed_value;
+      fed_offset <= feed_offset;
+      fed_recip <= feed_sample ? sample_recip[head_point.set] : line_recip[head_point.set];
+      fed_shift <= feed_sample ? sample_shift[head_point.set] : line_shift[head_point.set];
+    end
+  end
+
+  // offset
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      offset_sample <= fed_sample;
+      offset_tag <= fed_tag;
+      offset_set <= fed_set;
+      offset_slot <= fed_slot;
+      offset_recip <= fed_recip;
+      offset_shift <= fed_shift;
+      offset_diff <= $signed({1'b0, fed_value}) - $signed({1'b0, fed_offset});
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_sample <= 1'b0;
@@ -162,6 +256,7 @@ module point_input (
       offset_diff <= $signed({1'b0, feed_value}) - $signed({1'b0, feed_offset});
     end
   end
+`endif
 
   // scale
   always_ff @(posedge clk) begin
@@ -171,12 +266,34 @@ module point_input (
       scale_set <= offset_set;
       scale_slot <= offset_slot;
       scale_shift <= offset_shift;
+`ifdef RAWANG_FAST
+      scale_low <= offset_diff * $signed({1'b0, offset_recip[7:0]});
+      scale_high <= offset_diff * $signed({1'b0, offset_recip[15:8]});
+`else
       scale_product <= offset_diff * $signed({1'b0, offset_recip});
+`endif
+    end
+  end
+
+`ifdef RAWANG_FAST
+  // partial products added
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      add_sample <= scale_sample;
+      add_tag <= scale_tag;
+      add_set <= scale_set;
+      add_slot <= scale_slot;
+      add_shift <= scale_shift;
+      add_product <= (42'(scale_high) <<< 8) + 42'(scale_low);
     end
   end
 
   // shift and saturation
+  assign shifted = add_product >>> add_shift;
+`else
+  // shift and saturation
   assign shifted = scale_product >>> scale_shift;
+`endif
 
   always_comb begin
     saturated = 1'b1;
@@ -190,6 +307,21 @@ module point_input (
     end
   end
 
+`ifdef RAWANG_FAST
+  always_ff @(posedge clk) begin
+    if (advance && add_sample) begin
+      admit_s <= normalized;
+      admit_norm_sat <= line_saturated || saturated;
+      admit_tag <= add_tag;
+      admit_set <= add_set;
+      admit_slot <= add_slot;
+    end
+    if (advance && !add_sample) begin
+      admit_l <= normalized;
+      line_saturated <= saturated;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (advance && scale_sample) begin
       admit_s <= normalized;
@@ -203,5 +335,6 @@ module point_input (
       line_saturated <= saturated;
     end
   end
+`endif
 
 endmodule
