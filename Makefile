@@ -74,7 +74,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock handoff picture congestion-picture feed-points handoff-update
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock macro-clock-case handoff picture congestion-picture feed-points handoff-update
 .DELETE_ON_ERROR:
 
 all: place
@@ -238,7 +238,7 @@ LAYOUT_CHECKS := reset-xcheck check scan-sim-final macro-clock check-rules check
     check-case scan-sim-case
 # A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources; the fast grade adds the
 # unit tests of the stages that its define selects.
-OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),fast-unit),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
+OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),macro-clock-case fast-unit),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -376,10 +376,23 @@ check-rules-case: $(D)/finish.odb
 	done
 
 # SRAM clock arrival against the register mean at the slow corner
+# The fast grade's plan sets the lead's range, which the check then holds every SRAM clock pin to.
+MACRO_CLOCK_LEAD := $(if $(GRADE_DEFINES),0.9 1.2)
+
 macro-clock: $(D)/finish.odb
-	@FLOW_IN=$< FLOW_SDC=$(SDC) $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \
-	    || { tail -20 $(D)/logs/macro_clock.log; exit 1; }
+	@FLOW_IN=$< FLOW_SDC=$(SDC) MACRO_CLOCK_LEAD="$(MACRO_CLOCK_LEAD)" $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \
+	    || { sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log | tail -20; exit 1; }
 	@sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log
+
+# the same layout against a lead 0.5 ns above the plan's, which the check must refuse
+macro-clock-case: $(D)/finish.odb
+	@test -n "$(MACRO_CLOCK_LEAD)" || { echo "macro-clock-case: the level has no planned lead range"; exit 1; }
+	@set -- $(MACRO_CLOCK_LEAD); raised="$$(awk "BEGIN { print $$1 + 0.5, $$2 + 0.5 }")"; \
+	if FLOW_IN=$< FLOW_SDC=$(SDC) MACRO_CLOCK_LEAD="$$raised" $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock_case.log 2>&1; then \
+	    echo "macro-clock-case: a lead of $$raised ns was not refused"; exit 1; \
+	fi; \
+	grep -q '^macro_clock_arrival: FAIL' $(D)/logs/macro_clock_case.log || { tail -20 $(D)/logs/macro_clock_case.log; exit 1; }; \
+	echo "macro-clock-case: a lead of $$raised ns refused, as it must be"
 
 # LEF abstract for chip integration, its check against the routed database, and the case that the check must fail
 LEF_DB ?= $(D)/finish.odb
@@ -432,7 +445,7 @@ $(INTEGRATION)/$(TOP).v: $(D)/finish.odb scripts/handoff_netlist.tcl
 # The shift views' constraints, with scan_en free, get a boundary form of their own.
 handoff-sdc: $(INTEGRATION)/$(TOP)_func.sdc $(INTEGRATION)/$(TOP)_shift.sdc $(INTEGRATION)/$(TOP)_shift_view.sdc
 
-handoff_sdc_source = $(if $(filter shift_view,$(1)),$(SHIFT_VIEW_SDC),constraints/$(1).sdc)
+handoff_sdc_source = $(if $(filter shift_view,$(1)),$(SHIFT_VIEW_SDC),$(if $(filter func,$(1)),$(SDC),$(SDC_SHIFT)))
 
 $(INTEGRATION)/$(TOP)_func.sdc: $(SDC)
 $(INTEGRATION)/$(TOP)_shift.sdc: $(SDC_SHIFT)
@@ -522,7 +535,7 @@ check-model: liberty $(SHIFT_VIEW_SDC)
 # setup arc of rst_n 0.1 ns late, and the fast shift view read as the slow one
 check-model-case: liberty $(SHIFT_VIEW_SDC)
 	@for case in swapped_corner shifted_reset_arc swapped_shift_corner; do \
-	    PNR="$(PNR)" sh tests/cases/check_model_$$case.sh $(ROUTED_DB) $(VIEWS) $(SHIFT_VIEW_SDC) > $(D)/logs/check_model_$$case.log 2>&1 \
+	    PNR="$(PNR)" MODEL_SDC=$(SDC) sh tests/cases/check_model_$$case.sh $(ROUTED_DB) $(VIEWS) $(SHIFT_VIEW_SDC) > $(D)/logs/check_model_$$case.log 2>&1 \
 	        || { tail -20 $(D)/logs/check_model_$$case.log; exit 1; }; \
 	    tail -1 $(D)/logs/check_model_$$case.log; \
 	done
@@ -611,7 +624,7 @@ plant-changed-budget:
 check-handoff-sdc:
 	@status=0; \
 	for mode in func shift shift_view; do \
-	    sdc=constraints/$$mode.sdc; if [ $$mode = shift_view ]; then sdc=$(SHIFT_VIEW_SDC); fi; \
+	    case $$mode in func) sdc=$(SDC) ;; shift) sdc=$(SDC_SHIFT) ;; *) sdc=$(SHIFT_VIEW_SDC) ;; esac; \
 	    FLOW_IN=$(D)/finish.odb FLOW_SDC=$$sdc HANDOFF_SDC=$(INTEGRATION)/$(TOP)_$$mode.sdc \
 	        $(PNR) scripts/check_handoff_sdc.tcl > $(D)/logs/check_handoff_sdc_$$mode.log 2>&1 || status=1; \
 	    grep '^check_handoff_sdc:' $(D)/logs/check_handoff_sdc_$$mode.log || { tail -20 $(D)/logs/check_handoff_sdc_$$mode.log; status=1; }; \

@@ -64,3 +64,17 @@ dict for {clock mean} $means {
 puts [format "macro_clock_arrival: %d SRAM clock pins lead the register mean by %.3f to %.3f ns, %.3f on average" \
     [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
     [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+
+# against the lead of the plan, where MACRO_CLOCK_LEAD gives its range in ns
+if {[info exists ::env(MACRO_CLOCK_LEAD)] && [string trim $::env(MACRO_CLOCK_LEAD)] ne ""} {
+    lassign $::env(MACRO_CLOCK_LEAD) low high
+    set outside 0
+    foreach row [lsort -index 0 $rows] lead $leads {
+        if {$lead < $low || $lead > $high} {
+            puts [format "macro_clock_arrival: FAIL %s leads by %.3f ns, outside %.2f to %.2f ns" [lindex $row 0] $lead $low $high]
+            incr outside
+        }
+    }
+    if {$outside > 0} { exit 1 }
+    puts [format "macro_clock_arrival: every SRAM clock pin leads by %.2f to %.2f ns, as planned" $low $high]
+}

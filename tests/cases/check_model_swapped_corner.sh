@@ -9,9 +9,9 @@ views=$2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-FLOW_IN=$routed FLOW_SDC=constraints/func.sdc VIEW_CORNER=slow VIEW_SPEF=$views/rawang_rpc_slow.spef \
+FLOW_IN=$routed FLOW_SDC=${MODEL_SDC:-constraints/func.sdc} VIEW_CORNER=slow VIEW_SPEF=$views/rawang_rpc_slow.spef \
     FIGURES=$work/block_slow.txt $PNR scripts/block_port_timing.tcl > "$work/block.log" 2>&1
-if MODEL_LIB=$views/rawang_rpc_fast.lib MODEL_VIEW=slow MODEL_CORNER=slow MODEL_MODE=func FLOW_SDC=constraints/func.sdc \
+if MODEL_LIB=$views/rawang_rpc_fast.lib MODEL_VIEW=slow MODEL_CORNER=slow MODEL_MODE=func FLOW_SDC=${MODEL_SDC:-constraints/func.sdc} \
     BLOCK_FIGURES=$work/block_slow.txt WORK=$work sta -no_splash -exit scripts/check_model.tcl > "$work/check.log" 2>&1; then
     cat "$work/check.log"
     echo "swapped_corner: the check passed the fast view as the slow one"
