@@ -6,7 +6,10 @@ netlist (716,733 um2 entering placement, 5,460 flops), each with four threads. T
 settings of each are listed below against ``flow/variants/compact.tcl`` as committed,
 which holds those of c8. Each congestion map (``runs/compact_cN_congestion.png``) shows
 wiring demand per gcell and marks overflowed gcells with boxes; its label names the
-commit under which the run's settings were still uncommitted. The layouts that were
+commit under which the run's settings were still uncommitted. The map of c8 was drawn
+again from a build of commit ``5776298`` in a fresh folder (``make VARIANT=compact gds
+congestion-picture``), whose GDS equals c8's (``60999293...``), so its label names that
+commit. The layouts that were
 routed in detail also have a layout picture (``runs/compact_c5_layout.png``,
 ``runs/compact_c6_layout.png``, and ``runs/compact_layout.png`` for c8, drawn by
 ``flow/picture.tcl``); the databases of c1 to c4 were not kept, so their congestion
