@@ -2,8 +2,13 @@
 # Builds the top-level testbench with the probes of bench_probes.sv on an RTL folder and runs it.
 # Usage, from the repository root: sh tests/unit/probe_bench.sh RTL_FOLDER OUT_FOLDER [RUN ...]
 # Without RUN arguments every run of design.json is made. Prints one line a run and fails unless every run ends
-# with BENCH PASS and PROBES PASS.
+# with BENCH PASS and PROBES PASS. A grade gives its defines in PROBE_DEFINES and its period in PROBE_PERIOD_NS.
 set -eu
+defines=""
+for define in ${PROBE_DEFINES:-}; do
+  defines="$defines -D$define"
+done
+period=${PROBE_PERIOD_NS:-8.333}
 rtl=$1
 out=$2
 shift 2
@@ -15,7 +20,7 @@ fi
 
 rm -rf "$out"
 mkdir -p "$out"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $defines -j 4 \
     --x-initial unique --x-assign unique --Mdir "$out/obj" --top-module rawang_tb -o bench \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v tests/unit/sg13g2_slgcp_1.sv $sources \
@@ -30,7 +35,7 @@ for run in "$@"; do
   name=$(echo "$run" | tr -d '+' | tr ',=' '_-')
   log="$out/$name.log"
   # the same seeds as sign-off's runs
-  "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 $(echo "$run" | tr ',' ' ') +period_ns=8.333 \
+  "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 $(echo "$run" | tr ',' ' ') +period_ns=$period \
     > "$log" 2>&1 || true
   if tail -n 12 "$log" | grep -q "^BENCH PASS" && grep -q "^PROBES PASS" "$log"; then
     echo "$run: $(grep -h '^probes:' "$log" | sed 's/^probes: //' | paste -sd ';' - | sed 's/;/, /')"
