@@ -238,7 +238,7 @@ LAYOUT_CHECKS := reset-xcheck check scan-sim-final macro-clock check-rules check
     check-case scan-sim-case
 # A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources; the fast grade adds the
 # unit tests of the stages that its define selects.
-OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),macro-clock-case fast-unit),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
+OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),macro-clock-case fast-unit-cases),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -287,12 +287,16 @@ compact-signoff-early:
 # the floorplan and scan check and the early sign-off
 FAST_CONFIG := signoff/$(TOP)_fast.toml
 
-.PHONY: fast-bench fast-unit fast-place fast-check fast-signoff-early
+.PHONY: fast-bench fast-unit fast-unit-cases fast-place fast-check fast-signoff-early
 fast-bench:
 	@$(MAKE) --no-print-directory VARIANT=fast $(BUILD)/$(TOP)_fast/design.json
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_fast.bench
 fast-unit: $(ECO_SRC)/design.json
 	@sh tests/unit/fast/run.sh $(ECO_SRC)/rtl $(BUILD)/$(TOP)_fast/unit
+
+# the same with the failing cases, each of which must fail its test
+fast-unit-cases: $(ECO_SRC)/design.json
+	@sh tests/unit/fast/run.sh $(ECO_SRC)/rtl $(BUILD)/$(TOP)_fast/unit cases
 fast-place:
 	@$(MAKE) --no-print-directory VARIANT=fast place
 fast-check:

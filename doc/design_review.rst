@@ -300,8 +300,8 @@ Findings
        point that no transfer brought, whose result would then wrap the use counters.
      - medium
      - Every new valid bit is reset by ``rst_n``, data and partial products are not.
-     - four-state reset check of the grade's RTL, the point input unit test with a
-       reset in each new stage, and the bench's core reset run at the grade's period
+     - four-state reset check of the grade's RTL (``make VARIANT=fast reset-xcheck``)
+       and the bench's ``corereset`` run at the grade's period, with the probes
    * - DR-32
      - Fast plan. The area estimate mixed the pre-scan area with the scan-inserted
        utilization (665,000 um2 is 47.5% of the free core, not 53.3%), the flop count
