@@ -149,6 +149,95 @@ proc trunk_neighbours {} {
     return $found
 }
 
+# Trunk wire below the trunk layers, away from the pins that it serves
+# Where the Metal4 track above a trunk buffer's input is reserved or held by the trunk's spacing, the
+# router can come down some sites away and run on Metal3 to the pin, further than the rules allow for
+# pin access. That buffer moves two sites east, with every other cell held, and its nets are routed
+# again, up to three rounds.
+proc low_trunk_loads {reach} {
+    global trunk_rule
+    set block [ord::get_db_block]
+    set loads {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
+        set pins [lmap iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            list $iterm [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list port [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach shape [net_shapes $net {Metal1 Metal2 Metal3}] {
+            lassign $shape layer x0 y0 x1 y1
+            set nearest {}
+            set distance {}
+            set access 0
+            foreach pin $pins {
+                lassign $pin iterm px0 py0 px1 py1
+                if {$x0 >= $px0 - $reach && $x1 <= $px1 + $reach && $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
+                    set access 1
+                    break
+                }
+                if {$iterm eq "port" || ![$iterm isInputSignal]} continue
+                set gap [expr {max($px0 - $x1, $x0 - $px1, 0) + max($py0 - $y1, $y0 - $py1, 0)}]
+                if {$distance eq "" || $gap < $distance} {
+                    set distance $gap
+                    set nearest [$iterm getInst]
+                }
+            }
+            if {!$access && $nearest ne "" && $nearest ni $loads} { lappend loads $nearest }
+        }
+    }
+    return $loads
+}
+
+set access_reach [expr {round($reserved_period * $track_pitch_x * [$block getDefUnits])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$round <= 3} {incr round} {
+    set loads [low_trunk_loads $access_reach]
+    puts "repair: round $round, [llength $loads] trunk buffers reached below [lindex $trunk_layers 0]"
+    if {[llength $loads] == 0} break
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst in $loads} continue
+        dict set held [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    foreach inst $loads {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 2 * $site_width}] $y
+        puts "repair: [$inst getName] moved two sites east"
+    }
+    detailed_placement
+    dict for {name status} $held {
+        set inst [$block findInst $name]
+        if {$status eq "PLACED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    global_route -start_incremental
+    foreach inst $loads {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    set trunk_keepouts [block_supply_beside_trunks]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/drc.rpt -verbose 1
+    puts "repair: [drt::detailed_route_num_drvs] violations after routing the moved buffers' nets again"
+    foreach obstruction $trunk_keepouts {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 set strip_window [expr {round(2.0 * [$block getDefUnits])}]
 for {set round 1} {$round <= 3} {incr round} {
     set neighbours [trunk_neighbours]
