@@ -288,6 +288,33 @@ those of release 1.2. For the chip:
 - Port timing meets the same budgets. The derivative's Liberty views replace release
   1.2's, and their arcs differ with the new placement.
 
+Fast grade (release 1.4)
+------------------------
+
+The fast grade is release 1.2's function with the core clock at 150 MHz (:doc:`fast`).
+Its views are kept under ``handoff/fast`` and built by ``make VARIANT=fast handoff``.
+The top cell, every port, the register map and the interface are those of release 1.2,
+and so are the outline (1826.40 x 1220.94 um), the keep-out, the pin places and
+layers, the reserved tracks, the TopMetal1 straps and the feed points of
+``signoff/feed_points.toml``. For the chip:
+
+- ``clk`` runs at 6.666 ns and ``cfg_clk`` at 13.332 ns, still divided by two from
+  ``clk`` outside the block with its edges 0 to 0.6 ns after those of ``clk``. The
+  port budgets are unchanged in ns, so the neighbours keep the same delays at the
+  faster clock. The functional SDC of the hand-off has the grade's periods, and the
+  reset ports' bound is 3.3 ns, half a core period.
+- A point reaches its context two cycles later than in release 1.2, so each result
+  leaves the result port two cycles later. The rate is unchanged in cycles (one point
+  per 160 cycles of ``clk`` at two lanes, about 1.07 us at 150 MHz), results keep the
+  order of their points, and the point port still holds at most four points.
+- Inside the block the registers are clocked about 0.3 ns later than in release 1.2,
+  because the SRAM clocks lead them by a nanosecond. The Liberty views carry this in
+  their arcs, and the port budgets count from the registers' mean arrival as before.
+- The scan ports, protocol and shift timing are those of release 1.2. The chains are
+  stitched from the grade's placement: eight chains of 711 or 712 flops (5,693 in
+  all), with the one lockup latch between ``clk`` and ``cfg_clk`` on chain 5, as the
+  grade's scan description gives them.
+
 Known limits
 ------------
 
