@@ -408,6 +408,9 @@ core area less the macros and the keep-out, and it starts at 52%. The macros tak
 its derivation from the first synthesis are recorded in the runs records. The compact
 derivative of release 1.3 lays out the same design in an outline of at most 1.9 mm2,
 with the coefficient macros moved to the south-east corner; its plan is :doc:`compact`.
+The fast grade of release 1.4 runs release 1.2's function at 150 MHz on the 1.1
+outline, with two pipeline changes that the define ``RAWANG_FAST`` selects; its plan
+is :doc:`fast`.
 
 The macros block Metal1 to Metal4 and have all pins on one long edge, so they are
 placed as facing pairs with an 80 um channel that holds the capture registers, the

@@ -177,3 +177,27 @@ otherwise. Area is standard-cell area without fill.
      - 1,206 tracks (global route)
      - 0
      - 763,728
+   * - :doc:`fast_layouts`, fast1 and fast2
+     - patched sources synthesized for 6.666 ns, 46,355 cells; fast2 with the SRAM lead of 1.0 ns
+     - routed in detail (trial, stages run by hand)
+     - -0.153 (TNS -22.6), +0.210 (router)
+     - +0.076 (router)
+     - 2, 1 tracks
+     - 0 router markers
+     - not recorded
+   * - :doc:`fast_layouts`, fast3 (run fsign1)
+     - fast grade RTL, 47,257 cells, on the 1.1 die
+     - GDS, full sign-off PASS with ``--record``; own check of trunk wiring below Metal4 failed (1 wire)
+     - +0.102 (sign-off)
+     - +0.067 (sign-off)
+     - 4 tracks
+     - 0
+     - 797,224
+   * - :doc:`fast_layouts`, fx1 and fx2
+     - fast3's netlist, pair channels of 86 um; pin-band density cap of 55%
+     - global route
+     - +0.153, -0.052 (global route)
+     - not judged
+     - 3, 12 tracks
+     - n/a
+     - not recorded

@@ -1,4 +1,4 @@
-Fast grade: trial and layouts (fast1 to fast3, fx1, fx2)
+Fast grade: trial and layouts (fast1 to fast4, fx1, fx2)
 =========================================================
 
 The grade's plan (:doc:`../doc/fast`) rests on these runs. Each netlist was laid out
@@ -34,6 +34,12 @@ database with sign-off's spread, which reads lower.
    * - fast3
      - the grade's RTL, 47,257 cells
      - 1.1 die (1826.40 x 1220.94 um), SRAM lead 1.003 ns
+     - +0.183
+     - +0.188, 4 tracks
+     - +0.205, +0.082
+   * - fast4
+     - as fast3
+     - as fast3; the repair stage moves one trunk buffer two sites (commit ``c66e93b``)
      - +0.183
      - +0.188, 4 tracks
      - +0.205, +0.082
@@ -111,3 +117,22 @@ tracks in pair 0's channel instead. A density cap of 55% in the pin bands (fx2),
 keep the lookup out of them, pushed the tile logic out as well and gave 12 tracks and
 -0.052 ns of setup. Neither was kept, and the grade goes to detailed routing with the
 4 tracks, against the flow's rule of none, as release 1.1 did with 3.
+
+fast4: a trunk wire on Metal3
+-----------------------------
+
+Sign-off passed on fast3 (run fsign1, SIGNOFF PASS, 30 passed, setup +0.102 ns), but
+the project's manufacturability check of the routed database failed one of its six
+figures::
+
+    check_rules: FAIL clock trunk wire below Metal4 (2.36 um): 1
+    check_rules:      clknet_5_16_0_clk Metal3 (1662.62, 402.26) to (1664.98, 402.46)
+
+The router had reached the input of the trunk buffer ``clkbuf_7_96__f_clk`` on Metal3
+from a Metal4 track 2.36 um to the west, beyond the 1.92 um (one reserved period of
+tracks) that the rule allows for pin access. The repair stage now looks for such wire
+on every trunk net and moves the buffer that it serves two sites east, with every
+other cell held, then routes that buffer's nets again. The first version of the search
+counted the clock ports' own pins as no pins and moved two root buffers three times;
+with the ports counted it moves only ``clkbuf_7_96__f_clk``, once, and the figure is 0.
+Timing did not move (+0.205 ns, hold +0.082 ns).

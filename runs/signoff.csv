@@ -47,3 +47,19 @@ rawang_rpc_eco,setup_slack_ns,0.858367
 rawang_rpc_eco,synth_cells,45281
 rawang_rpc_eco,timed_endpoints,25892
 rawang_rpc_eco,wire_length_um,2.64031e+06
+rawang_rpc_fast,bench_lanes,2
+rawang_rpc_fast,bench_point_interval,155.97
+rawang_rpc_fast,cell_area_um2,797224
+rawang_rpc_fast,core_area_um2,2.18379e+06
+rawang_rpc_fast,die_area_um2,2.22992e+06
+rawang_rpc_fast,excepted_endpoints,44
+rawang_rpc_fast,exceptions,10
+rawang_rpc_fast,hold_slack_ns,0.066686
+rawang_rpc_fast,lane_cycles_per_point,311.94
+rawang_rpc_fast,max_delays_ns,19.3
+rawang_rpc_fast,period_ns,6.666
+rawang_rpc_fast,power_mw,43.6476
+rawang_rpc_fast,setup_slack_ns,0.101778
+rawang_rpc_fast,synth_cells,47257
+rawang_rpc_fast,timed_endpoints,26834
+rawang_rpc_fast,wire_length_um,2.60924e+06
