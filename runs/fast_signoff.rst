@@ -1,0 +1,164 @@
+Fast grade: sign-off (fsign1, fsign2, frel1)
+============================================
+
+Layout fast4 (:doc:`fast_layouts`) was built by ``make VARIANT=fast finish`` and
+``make VARIANT=fast handoff`` on commit ``0238bb6`` and signed off by ``signoff run
+signoff/rawang_rpc_fast.toml --record`` (run ``fsign2``, 21 minutes, DRC 1,125 s of
+it)::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 1125 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rawang_rpc_fast: 30 passed; not applicable: frozen, levels, faults, record
+
+The bench ran every run of the locked testbench at 6.666 ns (sign-off adds
+``+period_ns`` from the grade's design description), on the RTL and on the
+synthesized and routed netlists. The sustained workload gives 155.97 cycles a point at
+two lanes, 311.94 lane cycles (at most 320). The netlist has 47,257 cells at
+synthesis and sign-off counts 53,439 placed cells. The record went into
+``runs/signoff.csv`` under ``rawang_rpc_fast``. Sign-off's RTL check notes that 432 of
+its 18,995 compare points, bits of the lanes' product registers, rest on 20,000 random
+cycles rather than a proof; its equivalence check and our own (below) prove the
+netlists.
+
+Run ``fsign1`` was the same command on layout fast3, a layout that differed from fast4
+only by one trunk buffer two sites to the west. It also gave SIGNOFF PASS with the same
+figures, and the project's trunk check then failed on that buffer's input wire, which
+fast4 mends.
+
+The release run
+---------------
+
+``signoff run signoff/rawang_rpc_fast.toml --release`` (run ``frel1``) ran on the
+commit holding the record (``ee21f42``), with the same build::
+
+    PASS  faults       11 of 11 items passed, 48 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rawang_rpc_fast: 32 passed; not applicable: frozen, levels
+
+Each of the eleven release faults was planted in a copy of the grade's build and
+caught by its own check with the message it must print: the narrowed keep-out, the
+lost reset, a supply pad on a reserved track, a wire at single spacing beside a
+trunk, the broken LEF, the three swapped or shifted views, the swapped scan outputs,
+the cut scan link and the changed port budget. The release run's DRC left out the
+kit's extra rules, as sign-off does at a release of over 10,000 cells; run fsign2 ran
+them.
+
+Against release 1.1
+-------------------
+
+Sign-off's figures of run full4 (release 1.1, 8.333 ns) and of run fsign2 (6.666 ns).
+Overflow and the router's wire length are the flow's global route (for 1.1 that of
+its current build, whose GDS equals full4's). The worst path of
+each class is the router's extraction with sign-off's capacitance spread, per path
+class as the plan sorts them (``lookup`` rows by pipeline stage), so each figure is
+against its own period: the grade has 1.667 ns less.
+
+==================================  ===================  ===================
+figure                              full4 (1.1)          fsign2 (1.4)
+==================================  ===================  ===================
+core clock                          8.333 ns             6.666 ns
+die                                 1826.40 x 1220.94    1826.40 x 1220.94
+cells at synthesis                  45,100               47,257
+placed cells (sign-off)             50,965               53,439
+utilization, specification          51.8%                54.2% at floorplan, 56.2% placed
+utilization, sign-off               68.8%                70.3%
+standard-cell area                  764,436 um2          797,224 um2
+wire length (sign-off)              2.63 m               2.61 m
+wire length (global route)          3.63 m               3.63 m
+global-route overflow               3 tracks             4 tracks
+setup, func, slow                   +0.941 ns            +0.102 ns
+setup, shift, slow                  +18.69 ns            +18.25 ns
+hold, func, fast                    +0.085 ns            +0.067 ns
+hold, shift, fast                   +0.079 ns            +0.067 ns
+port skew, func (clk, slow)         0.081 ns             0.065 ns
+port skew, shift (clk, slow)        0.177 ns             0.067 ns
+clock skew                          0.265 ns             0.157 ns
+register clock mean (clk, slow)     1.45 ns (flow)       1.76 ns
+SRAM clock lead (slow)              0.557 to 0.589 ns    1.024 to 1.057 ns
+static drop, worse rail             0.487% (VSS)         0.414% (VSS)
+power, workload, typical            33.57 mW             43.65 mW
+DRC markers, router markers         0, 0                 0, 0
+==================================  ===================  ===================
+
+======================================  =============  =============
+worst setup path of a class             full4          fast4
+======================================  =============  =============
+monomial products                       +0.884         +0.329
+lane product                            +0.950         +0.259
+lane accumulate                         +1.250         +0.627
+point input scaling                     +0.981         +0.202
+point input feed and offset             +1.209         +0.549
+divider step                            +0.998         +0.457
+lookup offset (stage 1)                 +1.070         +0.453
+lookup scale (stage 2)                  +1.013         +0.375
+tile read (stage 5)                     +1.298         +0.223
+post differences (stage 7)              +1.371         +0.395
+horizontal step (stage 8)               +1.128         +0.413
+vertical step (stage 9)                 +1.000         +0.014
+height normalization product            +1.029         +0.274
+map product                             +1.066         +0.364
+tile address and enables                over +2.0      +1.191
+coefficient read                        over +2.0      +0.883
+======================================  =============  =============
+
+The grade gave up 0.84 ns of setup slack for 1.667 ns of period. The tile reads, which
+would have failed at 6.666 ns with 1.1's lead, gained the nanosecond of lead, and the
+two split multipliers of the plan went from the worst classes to the middle. The
+vertical step of the lookup is now the worst class by our timing, because part of the
+interpolation was placed in the pin bands of pair 1's channel (:doc:`fast_layouts`),
+although sign-off reads the block's worst path at +0.102 ns. The drop fell although the
+power rose by 30%. The plan expected about 0.65%. The worst point moved from a clock
+buffer at (1018, 870) um in 1.1 to a lookup register at (1116.9, 869.1) um, and we did
+not trace why the drop there is lower.
+
+The project's own checks
+------------------------
+
+``make VARIANT=fast own-checks`` on the same build: 17 passed, 0 failed.
+
+======================================  ==============================================================
+check                                   result
+======================================  ==============================================================
+``check`` (floorplan and scan)          78 checks: die 1826.40 x 1220.94 um (1.1's), 2,229,925 um2 at
+                                        most 2,250,000, utilization 56.2% placed (plan 55.7%), keep-out
+                                        empty and blocked on Metal1 to Metal5, pins on their sides,
+                                        macros in their pairs and orientations, 8 chains
+``check-rules``                         all six figures 0; nearest metal beside a trunk 0.46 um
+                                        (Metal4) and 1.05 um (Metal5)
+``scan-sim-final``                      40,363 bits through 8 chains of 711 to 712 flops, routed
+                                        netlist
+``reset-xcheck``                        11 control outputs known after reset (grade's RTL)
+``macro-clock``                         SRAM clocks 1.024 to 1.057 ns ahead of the register mean,
+                                        within the plan's 0.9 to 1.2 ns
+``check-lef``                           12 checks; every free stretch of 727 Metal5 and 951 Metal4
+                                        reserved tracks open
+``check-model``                         all five views within 7 ps of the block (largest 6.6 ps)
+``check-scan-description``              chains traced in the hand-off netlist
+``fast-unit-cases``                     monomial generator (240,000 monomials), point input (latency 5
+                                        cycles without the define, 7 with it, at most four points held),
+                                        lookup at nine cycles, every bench run at 6.666 ns with the
+                                        probes, the evaluator proofs; six faulty copies fail
+failing cases                           every case fails as it must, the macro clock check among them
+======================================  ==============================================================
+
+Equivalence of the placed netlist with the grade's RTL (``make VARIANT=fast equiv``)::
+
+    equivalence: Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0;
+        ... golden_x: dont_care (an x in the golden may be any value) ...
+
+The same allowance for unknown values of the reference stands as for release 1.1 (see
+the README). Mutants: sign-off's draw on the grade's sources passes its bars, and the
+same four mutants as in release 1.1 survive (now numbered 10, 19, 101 and 102). The
+reasons of :doc:`mutants` hold for the grade and were run on it: the proofs
+``drain_set`` and ``division_spacing`` on the grade's evaluator, and the probes over
+every bench run at 6.666 ns, which catch the read enable stuck on (mutant 19) and hold
+the map-queue and latitude conditions (mutants 101 and 102).

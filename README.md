@@ -7,7 +7,8 @@ against a 64 x 64 elevation tile, maps the ground position to the output grid an
 sends the result on a second AXI4-Stream. Coefficients and constants are written over
 AXI4-Lite. The block is one flat level, `rawang_rpc`, on IHP SG13G2 at 120 MHz, with
 45,100 standard cells after synthesis, two MAC lanes and ten SRAM macros. Release 1.3
-is a compact derivative of the same function in 85% of the die.
+is a compact derivative of the same function in 85% of the die, and release 1.4 a
+150 MHz grade of it on the same die.
 
 ![Finished layout of rawang_rpc: tile macro pairs in the north row and south-west, coefficient macros at the south centre, keep-out in the north-east](runs/layout.png)
 
@@ -53,9 +54,10 @@ commit `a489825`, which adds only full4's record to `348f15b`. Own checks are th
 ## Status
 
 Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2` (release 1.1),
-on runs `eco1` and `rel3` (ECO 1, release 1.2) and on runs `compact1` and `crel1`
-(the compact derivative, release 1.3), and the project's own checks
-(`make own-checks`, `make eco-checks`, `make VARIANT=compact own-checks`) pass. The frozen RTL is that of commit
+on runs `eco1` and `rel3` (ECO 1, release 1.2), on runs `compact1` and `crel1`
+(the compact derivative, release 1.3) and on runs `fsign2` and `frel1` (the 150 MHz
+grade, release 1.4), and the project's own checks (`make own-checks`, `make
+eco-checks`, `make VARIANT=compact own-checks`, `make VARIANT=fast own-checks`) pass. The frozen RTL is that of commit
 `26be15f`; ECO 1 changes it only through its patch in `eco/`.
 
 Open, and listed here because no check fails on them:
@@ -96,6 +98,68 @@ Open, and listed here because no check fails on them:
   flops hang on clock leaves whose sinks lie up to 403 um away, since nearer leaves were
   full or outside the arrival window. The patch script's own proof has no failing case;
   the equivalence check of the ECO netlist stands behind it. CI does not run the ECO.
+
+## Release 1.4: the 150 MHz grade
+
+Release 1.4 (sign-off level `rawang_rpc_fast`) is release 1.2's function, the frozen
+RTL with ECO 1's RESULTS register, with `clk` at 6.666 ns and `cfg_clk` at 13.332 ns
+on release 1.1's die. Its plan is [doc/fast.rst](doc/fast.rst), reviewed before the
+RTL changed (DR-28 to DR-32). The grade is built from the same sources: the define
+`RAWANG_FAST`, set in the grade's own design description, splits the monomial
+generator's products and the point input's scaling product into registered partial
+products and adds a feed stage to the point input, and without it every module
+elaborates to the frozen netlist. Most of the time came from the clock tree. A tile
+read takes up to 6.6 ns from the macro clock at the slow corner, so the SRAM clocks now
+lead the registers by a nanosecond, made by delay ahead of the register tree, which the
+port budgets do not see. A point reaches its context two cycles later than in 1.2, and
+the rate in cycles is unchanged. `make VARIANT=fast TARGET` builds it in
+`build/rawang_rpc_fast`, and its views are under `handoff/fast`. Figures are from
+sign-off run `fsign2` (`signoff run signoff/rawang_rpc_fast.toml --record` on layout
+fast4, commit `0238bb6`, [runs/fast_signoff.rst](runs/fast_signoff.rst)) unless the row
+names a make target.
+
+![Layout of the fast grade: the same floorplan as release 1.1](runs/fast_layout.png)
+
+*Layout fast4 of the fast grade (commit `0238bb6`), drawn by `flow/picture.tcl` as `make VARIANT=fast picture` runs it.*
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 6.666 ns | setup slack +0.102 ns | fsign2 |
+| AXI4-Lite clock, core clock divided by two | 13.332 ns | timed in func at every corner | fsign2 |
+| hold at the fast and slow corners, 50 ps uncertainty | slack >= 0 | +0.067 ns (fast), +0.313 ns (slow) | fsign2 |
+| scan shift mode, 25 MHz | slack >= 0 | setup +18.25 ns, hold +0.067 ns (fast) | fsign2 |
+| port budgets (3.3, 4.2, 3.75 and 8.3 ns) | from the mean clock arrival, skew at most 0.5 ns (1.2 ns in shift) | port skew 0.065 ns (func), 0.067 ns (shift) | fsign2 |
+| sustained rate | at most 320 lane cycles a point | 155.97 cycles at 2 lanes, 311.94 lane cycles | fsign2, bench `workload` at 6.666 ns |
+| elevation lookup latency | at most 9 cycles | 9 cycles | `make VARIANT=fast fast-unit` |
+| static IR drop, each rail | 3% | 0.414% (VSS), 0.249% (VDD), fed every 150 um | fsign2 |
+| DRC, LVS, antennas | no marker, no waiver | 0 markers, LVS clean | fsign2 |
+| manufacturability rules | all six figures 0 | 0; nearest metal beside a trunk 0.46 um | `make VARIANT=fast check-rules` |
+| outline | release 1.1's, die at most 2,250,000 um2 | 1826.40 x 1220.94 um, 2,229,925 um2 | `make VARIANT=fast check` |
+| utilization | starts at 52% in the requirements; the outline is fixed | 54.2% at the floorplan, 56.2% placed (plan 55.7%) | `make VARIANT=fast check` |
+| keep-out and pin sides | as release 1.1 | empty; pins at 1.1's places | `make VARIANT=fast check` |
+| scan | eight chains | 8 chains of 711 to 712 flops, shifted on the routed netlist | `make VARIANT=fast scan-sim-final` |
+| SRAM clock lead | 1.0 ns, each pin 0.9 to 1.2 ns (plan) | 1.024 to 1.057 ns | `make VARIANT=fast macro-clock` |
+| cells | at most 64,000 | 47,257 at synthesis, 53,439 placed at sign-off | fsign2 |
+| power (workload, typical) | not specified | 43.6 mW | fsign2 |
+| hand-off views | within 20 ps of the block, both modes | 6.6 ps worst | `make VARIANT=fast check-model` |
+| hand-off GDS | rebuilds to the same bytes | sha256 `07a17761...` | [runs/fast_signoff.rst](runs/fast_signoff.rst) |
+
+Signed off at 150 MHz: run `fsign2` gave SIGNOFF PASS (30 passed) and the
+release run `frel1` (`--release` on commit `ee21f42`, which holds fsign2's record) gave
+SIGNOFF PASS (32 passed, the eleven release faults planted in the grade's build and
+caught, record matched). `make VARIANT=fast own-checks` passes 17 of 17, including the
+grade's unit tests with their six failing cases, the bench's probes at 6.666 ns and the
+evaluator proofs on the grade's sources; the placed netlist is equivalent to the
+grade's RTL (`make VARIANT=fast equiv`). Nothing is pending. Open on the grade: its
+global route ends with 4 tracks over in the pair channels, which the detailed router
+clears, so it went to detailed routing against the flow's rule (two changes judged at
+global route did not clear it, [runs/fast_layouts.rst](runs/fast_layouts.rst)); the
+setup margin is 0.10 ns, and by our own timing the lookup's vertical step keeps only
+0.014 ns because part of it was placed in a pair channel; the four mutants of release
+1.1 survive the grade's draw as well, with the same proofs and probes run on the
+grade; the drop fell to 0.414% against the plan's 0.65%, which we did not trace; CI
+runs the grade's bench, unit tests, placement, floorplan check and early sign-off, not
+its routing.
 
 ## Release 1.3: the compact derivative
 
@@ -235,8 +299,8 @@ corners, SPEF of each corner, the SDC of both modes (and the shift views' own), 
 scan description, built by `make handoff`. The text views are kept under `handoff/`,
 sign-off checks that each equals the one rebuilt from the checkout, and
 `handoff/MANIFEST` gives the sha256 of every view. The views of ECO 1 are under
-`handoff/eco1` and those of the compact derivative under `handoff/compact`, each with
-its MANIFEST. How to integrate the block is in
+`handoff/eco1`, those of the compact derivative under `handoff/compact` and those of
+the fast grade under `handoff/fast`, each with its MANIFEST. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Building
@@ -259,7 +323,8 @@ installed sign-off command
 | `make eco-handoff`, `make eco-handoff-update` | the ECO's hand-off views, and their copy into `handoff/eco1` |
 | `make VARIANT=compact place`, `finish gds`, `handoff`, `handoff-update` | the compact derivative's flow and views, in `build/rawang_rpc_compact` and `handoff/compact` |
 | `make VARIANT=compact global-route` | the derivative's global route alone on its clock-tree database, to judge a floorplan |
-| `make signoff` | release 1.1's sign-off and own checks, ECO 1 with its checks and sign-off, then the compact derivative's sign-off and own checks |
+| `make VARIANT=fast place`, `finish gds`, `handoff`, `handoff-update`, `own-checks` | the fast grade's flow, views and own checks, in `build/rawang_rpc_fast` and `handoff/fast` |
+| `make signoff` | release 1.1's sign-off and own checks, ECO 1 with its checks and sign-off, then the compact derivative's and the fast grade's sign-off and own checks |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls. Results go to `build/`, which
