@@ -103,7 +103,11 @@ bands of pair 1's channel, beside the ``bank_post`` registers, and three of the 
 overflowed gcell edges lie there, the fourth in pair 3's channel. Sign-off's timing of
 fast3 gave +0.102 ns of setup and +0.067 ns of hold (run fast3 timing, the groups
 ``parasitics``, ``corners``, ``slack``, ``clocks`` and ``electrical`` only), so the
-layout was kept.
+layout was kept. The plan asks that a class below +0.1 ns at global route be answered
+in the RTL before detailed routing. We did not time the classes at global route, and
+the vertical step was not changed after routing either, because its slack went with
+the placement in the channel and not with its logic, which had +0.57 ns in fast2. It
+stays listed as open.
 
 Global-route overflow
 ---------------------
