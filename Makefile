@@ -259,7 +259,7 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=fast signoff-level || status=1; \
 	exit $$status
 
-signoff-level: $(D)/finish.odb $(D)/final.gds handoff
+signoff-level: $(D)/finish.odb $(D)/final.gds handoff $(LEVEL_SOURCES)
 	@status=0; signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
