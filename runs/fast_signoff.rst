@@ -162,3 +162,36 @@ reasons of :doc:`mutants` hold for the grade and were run on it: the proofs
 ``drain_set`` and ``division_spacing`` on the grade's evaluator, and the probes over
 every bench run at 6.666 ns, which catch the read enable stuck on (mutant 19) and hold
 the map-queue and latitude conditions (mutants 101 and 102).
+
+Reproducibility
+---------------
+
+``make signoff`` on a clean checkout of commit ``ee21f42`` in a fresh build folder
+rebuilt all four levels from synthesis (1 hour 42 minutes on this machine) and gave::
+
+    SIGNOFF PASS rawang_rpc: 30 passed; not applicable: lock, frozen, levels, faults
+    own checks: 18 passed, 0 failed
+    ECO checks: 7 passed, 0 failed
+    SIGNOFF PASS rawang_rpc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS rawang_rpc_compact: 30 passed; not applicable: lock, frozen, levels, faults
+    own checks: 15 passed, 0 failed
+    SIGNOFF FAIL rawang_rpc_fast (not signed off): 1 passed; failed: design, bench, ...
+        error run: design: there is no file build/rawang_rpc_fast/design.json
+    own checks: 17 passed, 0 failed
+
+with the GDS sums ``81664b5d...`` (release 1.1), ``ec7cff35...`` (ECO 1),
+``60999293...`` (release 1.3) and ``07a17761...`` (the grade), each the sum of its
+manifest. The grade's sign-off failed because the sign-off target did not build the
+grade's design description, which only the unit and reset targets had made before in
+the working folder; the own checks, which did build it, passed. Commit ``03e8d03``
+makes the sign-off target build it. In the same clean build folder, pulled to that
+commit, ``make VARIANT=fast signoff-level`` then gave the result below; the three
+other levels were not signed off again there.
+
+::
+
+    SIGNOFF PASS rawang_rpc_fast: 30 passed; not applicable: lock, frozen, levels, faults
+    own checks: 17 passed, 0 failed
+
+The grade's GDS was also equal in the working build folder and in the clean one
+(``07a17761...``).

@@ -142,7 +142,7 @@ names a make target.
 | cells | at most 64,000 | 47,257 at synthesis, 53,439 placed at sign-off | fsign2 |
 | power (workload, typical) | not specified | 43.6 mW | fsign2 |
 | hand-off views | within 20 ps of the block, both modes | 6.6 ps worst | `make VARIANT=fast check-model` |
-| hand-off GDS | rebuilds to the same bytes | sha256 `07a17761...` | [runs/fast_signoff.rst](runs/fast_signoff.rst) |
+| hand-off GDS | rebuilds to the same bytes | sha256 `07a17761...`, equal in two builds | [runs/fast_signoff.rst](runs/fast_signoff.rst) |
 
 Signed off at 150 MHz: run `fsign2` gave SIGNOFF PASS (30 passed) and the
 release run `frel1` (`--release` on commit `ee21f42`, which holds fsign2's record) gave
@@ -150,7 +150,14 @@ SIGNOFF PASS (32 passed, the eleven release faults planted in the grade's build 
 caught, record matched). `make VARIANT=fast own-checks` passes 17 of 17, including the
 grade's unit tests with their six failing cases, the bench's probes at 6.666 ns and the
 evaluator proofs on the grade's sources; the placed netlist is equivalent to the
-grade's RTL (`make VARIANT=fast equiv`). Nothing is pending. Open on the grade: its
+grade's RTL (`make VARIANT=fast equiv`). Nothing is pending. `make signoff` on a
+clean checkout of `ee21f42` rebuilt all four levels to the GDS sums of their manifests
+(`81664b5d...`, `ec7cff35...`, `60999293...`, `07a17761...`) and gave SIGNOFF PASS for
+releases 1.1, 1.2 and 1.3 with all their own checks, but failed the grade's sign-off,
+since the sign-off target did not build the grade's design description; after the fix
+(`03e8d03`) the grade's sign-off in the same clean build gave SIGNOFF PASS (30 passed)
+and its own checks 17 of 17. CI (`.ci/run`, empty HOME, fresh clone) passed 21 of 21
+steps on `2b41da8` in 9.5 minutes. Open on the grade: its
 global route ends with 4 tracks over in the pair channels, which the detailed router
 clears, so it went to detailed routing against the flow's rule (two changes judged at
 global route did not clear it, [runs/fast_layouts.rst](runs/fast_layouts.rst)); the
