@@ -201,3 +201,11 @@ otherwise. Area is standard-cell area without fill.
      - 3, 12 tracks
      - n/a
      - not recorded
+   * - :doc:`fast_signoff`, fsign2 and frel1
+     - fast grade, layout fast4 (commit ``0238bb6``)
+     - GDS, full sign-off with ``--record``, then ``--release``; clean ``make signoff`` of ``ee21f42``
+     - +0.102 (sign-off)
+     - +0.067 (sign-off; shift +0.067)
+     - 4 tracks (global route)
+     - 0
+     - 797,224
