@@ -157,7 +157,7 @@ releases 1.1, 1.2 and 1.3 with all their own checks, but failed the grade's sign
 since the sign-off target did not build the grade's design description; after the fix
 (`03e8d03`) the grade's sign-off in the same clean build gave SIGNOFF PASS (30 passed)
 and its own checks 17 of 17. CI (`.ci/run`, empty HOME, fresh clone) passed 21 of 21
-steps on `2b41da8` in 9.5 minutes. Open on the grade: its
+steps on `2b41da8` in 9.5 minutes and again on `2d716f6` in 7 minutes. Open on the grade: its
 global route ends with 4 tracks over in the pair channels, which the detailed router
 clears, so it went to detailed routing against the flow's rule (two changes judged at
 global route did not clear it, [runs/fast_layouts.rst](runs/fast_layouts.rst)); the
