@@ -410,7 +410,9 @@ derivative of release 1.3 lays out the same design in an outline of at most 1.9 
 with the coefficient macros moved to the south-east corner; its plan is :doc:`compact`.
 The fast grade of release 1.4 runs release 1.2's function at 150 MHz on the 1.1
 outline, with two pipeline changes that the define ``RAWANG_FAST`` selects; its plan
-is :doc:`fast`.
+is :doc:`fast`. The low-power version of release 1.5 runs the same function at 120 MHz
+on the 1.1 outline in at most 28.0 mW, with clock gates and coefficient reads that the
+define ``RAWANG_LP`` selects; its plan is :doc:`low_power`.
 
 The macros block Metal1 to Metal4 and have all pins on one long edge, so they are
 placed as facing pairs with an 80 um channel that holds the capture registers, the
