@@ -14,9 +14,10 @@ TOP := rawang_rpc
 BUILD ?= build
 THREADS ?= 4
 
-# A derivative (VARIANT=compact or fast) lays out the patched sources of the ECO afresh, with the settings of
+# A derivative (VARIANT=compact, fast or lp) lays out the patched sources of the ECO afresh, with the settings of
 # flow/variants/$(VARIANT).tcl over flow/settings.tcl, in a build folder and sign-off level of its own. The fast
-# grade also builds those sources with its define and its own clock periods.
+# grade also builds those sources with its define and its own clock periods, and the low-power version with its
+# define at the periods of release 1.2.
 VARIANT ?=
 LEVEL := $(TOP)$(if $(VARIANT),_$(VARIANT))
 VARIANT_SETTINGS := $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
@@ -46,14 +47,18 @@ LEVEL_RTL_DIR :=
 endif
 
 # The fast grade: its define selects the grade's pipeline stages in the RTL, and its functional constraints are
-# those of constraints/func.sdc with its clock periods, in ns for clk and cfg_clk.
-GRADE_DEFINES := $(if $(filter fast,$(VARIANT)),RAWANG_FAST)
-GRADE_PERIODS := 6.666 13.332
-ifneq ($(GRADE_DEFINES),)
+# those of constraints/func.sdc with its clock periods, in ns for clk and cfg_clk. The low-power version's define
+# selects its clock gates and coefficient reads, and it keeps constraints/func.sdc.
+FAST := $(filter fast,$(VARIANT))
+GRADE_DEFINES := $(if $(FAST),RAWANG_FAST,$(if $(filter lp,$(VARIANT)),RAWANG_LP))
+GRADE_PERIODS := $(if $(FAST),6.666 13.332,8.333 16.666)
+ifneq ($(FAST),)
 SDC := $(D)/constraints/func.sdc
-LEVEL_SOURCES := $(D)/design.json
 else
 SDC := $(FUNC_SDC)
+endif
+ifneq ($(GRADE_DEFINES),)
+LEVEL_SOURCES := $(D)/design.json
 endif
 
 # Empty builds the lane count of the package.
@@ -69,7 +74,8 @@ FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl flow
 
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case \
-    compact-place compact-check compact-signoff-early fast-bench fast-unit fast-place fast-check fast-signoff-early
+    compact-place compact-check compact-signoff-early fast-bench fast-unit fast-place fast-check fast-signoff-early \
+    lp-bench lp-unit lp-place lp-check lp-signoff-early
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
@@ -117,7 +123,7 @@ $(D)/constraints/func.sdc: $(FUNC_SDC)
 	    || { echo "$(FUNC_SDC) no longer has the clocks or the reset bound that the grade replaces"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-# The grade's design description for sign-off: the ECO's, with the define and the grade's periods
+# The grade's or version's design description for sign-off: the ECO's, with the define and the periods
 $(D)/design.json: $(ECO_SRC)/design.json $(SDC) scripts/grade_design.py
 	@python3 scripts/grade_design.py $(ECO)/design.json $@ --define $(GRADE_DEFINES) --periods $(GRADE_PERIODS) --sdc $(SDC)
 else ifneq ($(VARIANT),)
@@ -237,8 +243,8 @@ LAYOUT_CHECKS := reset-xcheck check scan-sim-final macro-clock check-rules check
     check-lef check-lef-case check-model check-model-case check-scan-description check-scan-description-case handoff-sdc-case \
     check-case scan-sim-case
 # A derivative's RTL checks are the ECO's (make eco-checks), on the same patched sources; the fast grade adds the
-# unit tests of the stages that its define selects.
-OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(GRADE_DEFINES),macro-clock-case fast-unit-cases),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
+# unit tests of the stages that its define selects, and the low-power version those of its changes.
+OWN_CHECKS := $(if $(VARIANT),$(LAYOUT_CHECKS) $(if $(FAST),macro-clock-case fast-unit-cases) $(if $(filter lp,$(VARIANT)),lp-unit-cases),unit $(LAYOUT_CHECKS) reset-xcheck-case unit-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -249,7 +255,8 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.1, ECO 1, the compact derivative and the fast grade, each signed off and its own checks run
+# release 1.1, ECO 1, the compact derivative, the fast grade and the low-power version, each signed off and its own
+# checks run
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory VARIANT= signoff-level || status=1; \
@@ -257,6 +264,7 @@ signoff:
 	signoff run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory VARIANT=compact signoff-level || status=1; \
 	$(MAKE) --no-print-directory VARIANT=fast signoff-level || status=1; \
+	$(MAKE) --no-print-directory VARIANT=lp signoff-level || status=1; \
 	exit $$status
 
 signoff-level: $(D)/finish.odb $(D)/final.gds handoff $(LEVEL_SOURCES)
@@ -303,6 +311,27 @@ fast-check:
 	@$(MAKE) --no-print-directory VARIANT=fast check
 fast-signoff-early:
 	@$(MAKE) --no-print-directory VARIANT=fast signoff-early
+
+# the low-power version in CI: its bench, the unit tests of its changes, its flow through global placement, the
+# floorplan and scan check and the early sign-off
+LP_CONFIG := signoff/$(TOP)_lp.toml
+
+.PHONY: lp-bench lp-unit lp-unit-cases lp-place lp-check lp-signoff-early
+lp-bench:
+	@$(MAKE) --no-print-directory VARIANT=lp $(BUILD)/$(TOP)_lp/design.json
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_lp.bench
+lp-unit: $(ECO_SRC)/design.json
+	@sh tests/unit/lp/run.sh $(ECO_SRC)/rtl $(BUILD)/$(TOP)_lp/unit
+
+# the same with the failing cases, each of which must fail its test
+lp-unit-cases: $(ECO_SRC)/design.json
+	@sh tests/unit/lp/run.sh $(ECO_SRC)/rtl $(BUILD)/$(TOP)_lp/unit cases
+lp-place:
+	@$(MAKE) --no-print-directory VARIANT=lp place
+lp-check:
+	@$(MAKE) --no-print-directory VARIANT=lp check
+lp-signoff-early:
+	@$(MAKE) --no-print-directory VARIANT=lp signoff-early
 
 clean:
 	rm -rf $(D) build/signoff/$(LEVEL) build/signoff/$(LEVEL).early
@@ -381,7 +410,7 @@ check-rules-case: $(D)/finish.odb
 
 # SRAM clock arrival against the register mean at the slow corner
 # The fast grade's plan sets the lead's range, which the check then holds every SRAM clock pin to.
-MACRO_CLOCK_LEAD := $(if $(GRADE_DEFINES),0.9 1.2)
+MACRO_CLOCK_LEAD := $(if $(FAST),0.9 1.2)
 
 macro-clock: $(D)/finish.odb
 	@FLOW_IN=$< FLOW_SDC=$(SDC) MACRO_CLOCK_LEAD="$(MACRO_CLOCK_LEAD)" $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \

@@ -205,7 +205,7 @@ Size
 C2 adds about 45 gates and 60 small valid and enable cells, and removes the hold multiplexers of the groups
 with exact enables (up to about 1,400 cells). C1 adds 42 registers and a few multiplexers. Synthesis of
 release 1.2 gave 45,281 cells and the placed ECO layout 51,063. We expect within 2% of that, on release 1.1's
-die (1826.40 x 1220.94 um) at about the same utilization. The version is not allowed to grow the die.
+die (1826.40 x 1220.94 um) at about the same utilization (release 1.1 placed at 53.8% of the free core, scan flops counted). The version is not allowed to grow the die.
 
 Latency
 -------

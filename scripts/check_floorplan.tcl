@@ -3,7 +3,8 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 
-# targets of the plan, and of the compact derivative or the fast grade where FLOW_VARIANT names it
+# targets of the plan, and of the compact derivative, the fast grade or the low-power version where FLOW_VARIANT
+# names it
 set targets {
     core_utilization        0.52
     outline_aspect          1.5
@@ -42,6 +43,13 @@ switch -- $variant {
     fast {
         # The die is release 1.1's; the grade's faster cells and new stages fill about 55.7% of it once placed.
         set placed_utilization 0.557
+        set utilization_margin {0.02 0.04}
+        set outline_area_max 2250000.0
+        set target_die {1826.40 1220.94}
+    }
+    lp {
+        # The die is release 1.1's, which placed at 53.8%; the version's gates and hold register add little.
+        set placed_utilization 0.538
         set utilization_margin {0.02 0.04}
         set outline_area_max 2250000.0
         set target_die {1826.40 1220.94}
