@@ -24,9 +24,12 @@ unchanged. The layout uses the 1.1 floorplan and the settings of
 Where release 1.1 stops
 -----------------------
 
-We timed three databases at 6.666 ns, each extracted with the same capacitance spread
-as sign-off (12% up at the slow corner) and each endpoint sorted into a path class by
-the instance names at its ends. The first is release 1.1's routed database as it
+We timed three databases at 6.666 ns, each extracted by the router with the same
+capacitance spread as sign-off (12% up at the slow corner) and each endpoint sorted into
+a path class by the instance names at its ends. The router's extraction reads a few
+percent more capacitance than sign-off's own. On layout fast4 it put the datapath classes
+0.04 to 0.09 ns below sign-off's figures and the macro reads about 0.01 ns above them
+(:doc:`../runs/fast_signoff`), so the figures below are to be read with that offset. The first is release 1.1's routed database as it
 stands, synthesized and repaired for 8.333 ns. The second (run fast1) is the patched
 sources synthesized at 6.666 ns with the frozen synthesis settings and laid out with
 the 1.1 flow and floorplan. Its outline was sized by the 1.1 rule at 52% and came out

@@ -195,3 +195,153 @@ other levels were not signed off again there.
 
 The grade's GDS was also equal in the working build folder and in the clean one
 (``07a17761...``).
+
+The vertical step and the drop, against sign-off's reports
+----------------------------------------------------------
+
+Two figures of fsign2 disagreed with our own: our timing put the lookup's vertical step
+(stage 9, endpoints ``u_terrain_lookup.height_fixed[*]``) at +0.014 ns where sign-off
+reads the block's worst setup path at +0.102 ns, and the drop fell to 0.414% while the
+power rose 30% over full4. Both were traced in a scratch folder from the files that
+sign-off kept for fsign2 and full4, and no layout was made.
+
+Timing. The DEF that sign-off read (byte for byte the build's ``finish.def`` of fast4)
+was loaded into the router, and ``scripts/worst_paths.tcl`` ran on it with the grade's
+functional SDC (made as the Makefile makes it, clk 6.666 ns, cfg_clk 13.332 ns, reset
+bound 3.3 ns), func mode, slow corner. The same path was then reported in that session
+with the router's extraction and with sign-off's SPEF of the slow corner, and set
+beside sign-off's own ``setup.rpt``. The path is the same in all three, from
+``row_fraction_delay[8][2]`` through 28 cells to ``height_fixed[30]``, with the same
+clock buffers on both branches::
+
+    router extraction
+    _072906_/Y (sg13g2_nand2b_1)   98.8 fF  slew 0.928  0.8776   3.5968 v
+    height_fixed[30]/D                                           7.9049   slack 0.0070
+    sign-off SPEF, same session
+    _072906_/Y (sg13g2_nand2b_1)   95.9 fF  slew 0.902  0.8563   3.5543 v
+    height_fixed[30]/D                                           7.7966   slack 0.1012
+
+==============================  =================  ==============  ==================
+part of the path (ns)           router extraction  sign-off SPEF   sign-off's report
+==============================  =================  ==============  ==================
+launch clock at the register    1.8533             1.8383          1.8382
+data path                       6.0516             5.9583          5.9572
+of which wires                  0.0587             0.0579          not reported
+arrival                         7.9049             7.7966          7.7954
+capture clock (less 6.666)      1.7322             1.7194          1.7189
+uncertainty                     -0.250             -0.250          -0.250
+clock reconvergence credit      +0.1235            +0.1227         +0.1227
+setup of the flop               -0.3598            -0.3603         -0.3604
+slack                           +0.007             +0.101          +0.102
+==============================  =================  ==============  ==================
+
+Derates (5% early and late, from the SDC), uncertainty, the credit for the common
+clock branch and the 12% capacitance spread are the same on both sides, and the timer
+agrees with sign-off's within a picosecond once it reads sign-off's SPEF. What differs
+is the extraction. The router's own extractor gives the 26 data nets 200.1 fF against
+190.1 fF (both with the spread), 5% more, and puts far more of it into coupling.
+Resistance agrees within 1%:
+
+=============================  ====================  ==================  ==================  ==================
+net (driver)                   C, router (fF)        C, sign-off (fF)    R, router (ohm)     R, sign-off (ohm)
+=============================  ====================  ==================  ==================  ==================
+``_031362_`` (``_072906_``)    93.0 (42.5 coupled)   90.1 (6.0 coupled)  499.0               500.1
+``_032011_`` (``_073555_``)    33.8                  32.6                660.0               662.7
+``_031361_`` (``_072905_``)    12.7                  12.2                204.3               205.3
+``net10366`` (``remap10562``)  9.4                   8.7                 179.8               180.3
+``clknet_2_0__f_clk``          171.4                 172.1               1632.8              1616.7
+``clknet_7_36__f_clk``         20.0                  18.6                812.5               815.7
+=============================  ====================  ==================  ==================  ==================
+
+The long net of ``_072906_`` costs 0.021 ns of the difference. The rest is spread over
+the small nets, which get 0.2 to 0.4 fF more each, and their 25 stages add 0.07 ns,
+while the launch branch is 0.015 ns later and the capture branch 0.013 ns later. The
++0.014 ns of the class table above is also what this script gives on the build's own
+``finish.odb``. On the DEF it gives +0.007 ns, because the router extracts the DEF with
+a few more pieces of metal, and we did not trace that further. Sign-off's +0.102 ns stands. It is
+the extraction that the specification's sign-off judges, and our script, reading the
+same SPEF, reproduces it.
+
+The script is what was wrong, because its figures were set against sign-off's while it
+read the router's extraction. ``scripts/worst_paths.tcl`` now reads the SPEF named by
+``PATHS_SPEF`` where one is given, and says in its first line which extraction it
+used. On the same DEF, before and after::
+
+    setup, func mode, slow corner: worst 0.007 ns, ten worst endpoints
+    setup, func mode, slow corner, sign-off SPEF: worst 0.101 ns, ten worst endpoints
+        0.101  lookup   ... row_fraction_delay[8][2]$_DFF_P_/Q -> ... height_fixed[30]$_DFF_P_/D
+        0.127  lookup   ... row_fraction_delay[8][2]$_DFF_P_/Q -> ... height_fixed[31]$_DFF_P_/D
+        0.156  configuration   ... address[5]$_DFFE_PP_/Q -> ... access_rdata[4]$_DFFE_PP_/D
+        0.189  macro clock-to-output, to tiles   ... u_tile_1_1.u_macro/A_DOUT[22] -> ... capture_word[182]
+
+which are sign-off's first four paths (+0.1018, +0.1280, +0.1569, +0.1894). Without
+``PATHS_SPEF`` the script gives +0.007 ns as before. We then timed the worst path into
+the endpoint bus of each class of fast4 both ways on the DEF. Every datapath class reads
+0.04 to 0.09 ns better with sign-off's SPEF, and the two macro read classes read about
+0.01 ns worse:
+
+==========================  =================  =============
+class of fast4 (ns)         router extraction  sign-off SPEF
+==========================  =================  =============
+lookup offset (stage 1)     +0.449             +0.491
+lookup scale (stage 2)      +0.368             +0.441
+tile read (stage 5)         +0.201             +0.189
+post differences (stage 7)  +0.384             +0.440
+horizontal step (stage 8)   +0.397             +0.480
+vertical step (stage 9)     +0.007             +0.101
+normalization product       +0.255             +0.310
+monomial products           +0.298             +0.367
+lane product                +0.256             +0.321
+divider step                +0.447             +0.528
+point input scaling         +0.176             +0.243
+map product                 +0.357             +0.416
+coefficient read            +0.827             +0.815
+==========================  =================  =============
+
+By sign-off's extraction the vertical step has +0.101 ns in the routed layout, just
+above the plan's 0.1 ns. The plan's rule is about global route, which still was not
+timed, so the step stays watched. The plan's class figures of fast1 and fast2 came from
+the router's extraction too, and were not timed again, because sign-off never ran on
+those layouts. The plan now says so.
+
+Drop. Sign-off's drop reports (``ir/VSS.voltage.csv``, ``ir/VSS.current.csv`` and
+``power/instances.tsv`` of each run) put the worst VSS point of both runs on the same
+Metal1 rail, at y = 869.40 um, in the slot between pairs 1 and 2 (x from 988.3 to
+1135.7 um, between ``u_tile_1_1`` and ``u_tile_1_2``). The rails of that slot end at the
+macro halos, and each takes all of its current through one via stack under the VSS
+TopMetal1 strap at x = 1059.84 um, which is fed at (1059.84, 825) and (1059.84, 975) um.
+The nearest VSS straps on either side (x = 983.04 and 1136.64 um) lie over the two
+macros and feed none of them. A rail of the slot drops about 0.09 mV for each uA
+through its stack, so the worst drop of the block is set by the current of the busiest
+rail in the slot:
+
+======================================  ========================  ===========================
+VSS (ground) rail                       full4                     fsign2
+======================================  ========================  ===========================
+power, die                              33.57 mW                  43.65 mW
+mean drop (sign-off)                    0.836 mV                  1.07 mV
+worst point                             (1018.4, 869.8) um,       (1116.9 to 1125.4, 869.4) um,
+                                        ``clkbuf_leaf_211_clk``   beside ``height_product[1]``
+worst drop                              5.84 mV, 0.487%           4.97 mV, 0.414%
+current through the rail's stack        67.2 uA                   54.7 uA
+cells on the rail, power                80.6 uW in 29 cells       65.6 uW in 48 cells
+clock buffers among them                48.9 uW (four, a buf_8    39.0 uW (three, a buf_8
+                                        and three buf_4)          and two buf_2)
+power in the whole slot                 0.601 mW                  0.524 mW
+drop at the other run's worst point     5.77 mV                   4.92 mV
+======================================  ========================  ===========================
+
+The mean drop rose by 28% with the power, as the plan expected, but the worst point
+follows one rail. In full4 that rail carried the tree buffer ``clkbuf_6_29__f_clk``
+(17.6 uW) and three leaf buffers of about 10.5 uW each. The grade's tree puts a buf_8
+there (``clkbuf_4_5_0_clk``, 26.3 uW) but its leaf buffers are buf_2 of about 6 uW, and
+the rail lost 15 uW, so it lost 15% of its drop. The plan's 0.65% scaled the worst drop
+with the die's current, which holds for the mean only. The drop stays far inside 3%,
+since the worst rail would need about 400 uA for that. The VDD rail is worse in fsign2
+than in full4 (0.249% at ``clkbuf_leaf_312_clk``, (496.9, 41.3) um, west of
+``u_coef_0``, against 0.232%), and was not traced further.
+
+What was not done: no layout or sign-off was run, the classes of fast1, fast2 and
+release 1.1 at 6.666 ns were not timed with sign-off's extraction, the Makefile's
+``worst-paths`` target does not pass ``PATHS_SPEF`` yet, and the router's extra metal
+on the DEF against its own database (+0.007 against +0.014 ns) was not explained.

@@ -1,6 +1,6 @@
 # Ten worst endpoints of rawang_rpc for one mode, corner and check, each with the kind of path that reaches it
-# Reads FLOW_IN (.odb), FLOW_SDC, PATHS_MODE, PATHS_CORNER (slow, typ or fast), PATHS_CHECK (setup or hold)
-# and appends to PATHS_OUT.
+# Reads FLOW_IN (.odb), FLOW_SDC, PATHS_MODE, PATHS_CORNER (slow, typ or fast), PATHS_CHECK (setup or hold),
+# PATHS_SPEF if set, and appends to PATHS_OUT.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 source [file join [file dirname [info script]] view_corners.tcl]
@@ -15,9 +15,17 @@ foreach library [view_libraries $corner] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set spef [file join [file dirname $::env(PATHS_OUT)] worst_paths_$corner.spef]
-write_view_parasitics $corner $spef
-file delete $spef
+# The router's own extraction reads a few percent more capacitance than sign-off's (0.09 ns on the lookup's vertical
+# step in fast4), so figures to hold against sign-off read sign-off's SPEF of the same corner instead.
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    read_spef $::env(PATHS_SPEF)
+    set parasitics "sign-off SPEF"
+} else {
+    set spef [file join [file dirname $::env(PATHS_OUT)] worst_paths_$corner.spef]
+    write_view_parasitics $corner $spef
+    file delete $spef
+    set parasitics "router extraction"
+}
 
 # Units by the instance names of the RTL, first match wins
 set units {
@@ -82,7 +90,7 @@ foreach end [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint
 set rows [lrange [lsort -real -index 1 [lmap {endpoint row} $found {list $endpoint {*}$row}]] 0 9]
 
 set out [open $::env(PATHS_OUT) a]
-puts $out [format "%s, %s mode, %s corner: worst %.3f ns, ten worst endpoints" $check $mode $corner [worst_slack -$delay]]
+puts $out [format "%s, %s mode, %s corner, %s: worst %.3f ns, ten worst endpoints" $check $mode $corner $parasitics [worst_slack -$delay]]
 puts $out [format "  %7s  %-34s  %s" "slack" "kind" "startpoint -> endpoint"]
 foreach row $rows {
     lassign $row endpoint slack start start_clock end_clock
