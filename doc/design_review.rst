@@ -8,7 +8,8 @@ DR-17 come from a second review of the plan, DR-18 from the first floorplan, and
 rows DR-19 and DR-20 from reading the signed-off block as chip integration would,
 DR-21 from the review of ECO 1, DR-22 to DR-27 from the review of the compact
 derivative's plan (:doc:`compact`) before its first layout, and DR-28 to DR-32 from the
-review of the fast grade's plan (:doc:`fast`) before its RTL changes. Bench runs are named by their ``+test=`` argument (see ``design.json``).
+review of the fast grade's plan (:doc:`fast`) before its RTL changes, and DR-33 to DR-44 from the review of
+the low-power version's plan (:doc:`low_power`) before its RTL changes. Bench runs are named by their ``+test=`` argument (see ``design.json``).
 
 Findings
 --------
@@ -313,3 +314,108 @@ Findings
        its reason. The floorplan sets 1.1's die size, and the floorplan check holds the
        grade to that die and to 55.7% placed.
      - ``make VARIANT=fast check`` (also in CI)
+   * - DR-33
+     - Low-power plan. The port registers (point input buffer, tile loader input, result entry 0) would
+       move behind gates while ``pt_tready``, ``tl_tready`` and ``rs_tvalid`` stay on the free clock. The
+       gate and its branch put 0.3 to 0.6 ns between registers of one port group, against the 0.5 ns port
+       skew bound, and take it from the output budget.
+     - high
+     - Registers that a port's data enters or leaves from stay on the free clock (233 registers, about 1.5
+       mW kept). The estimate is corrected.
+     - sign-off's port skew and budgets in both modes (``clocks``, ``slack``) on the version's layout
+   * - DR-34
+     - Low-power plan. The timing table said both that a gate's clock runs ahead of its registers and that
+       gated leaves arrive later, and the hold class starts at +0.081 ns, below the +0.1 ns rule, with many
+       new paths from free valid registers into gated stages.
+     - medium
+     - One structure: gates are elements of the tree, whose branch below each gate is balanced against the
+       free leaves. The +0.1 ns rule is for setup classes at global route. Hold is repaired by the flow
+       after the tree in both modes and read at the clock-tree stage split into paths between free and
+       gated registers.
+     - clock-tree stage report of the version's layout, sign-off's hold at the fast corner in both modes
+   * - DR-35
+     - Low-power plan. Scan chains hop between free and gated registers and between gates. With every gate
+       open in shift, a direct Q to scan-in hop into a gated register still loses the gate's delay at the
+       fast corner.
+     - medium
+     - The flow's hold repair runs on the shift constraints as well, as in release 1.1, whose gated groups
+       are already in the chains.
+     - sign-off's shift-mode hold at the fast corner, ``make VARIANT=lp scan-sim-final`` (eight chains on
+       the routed netlist)
+   * - DR-36
+     - Low-power plan. A gate stuck open (a lookup stage's enable forced to 1) behaves as release 1.2 at
+       every port, so no testbench run or mutant check sees it, and up to 3.3 mW would be lost unnoticed
+       until sign-off's power.
+     - medium
+     - A unit test counts each new gate's open cycles in the workload against the count that its enable
+       must give, and fails on a wider enable.
+     - the version's unit test of gate counts, with a faulty copy whose gate is stuck open
+   * - DR-37
+     - Low-power plan. If gate outputs and the buffers below them lacked the workload's activity, the power
+       figure would take the clock's own activity there and hide a unit's saving.
+     - medium
+     - The version's routed run is broken down with ``scripts/power_breakdown.py --activity``, which gives
+       each unit's clocked share from the activity of the registers' clock pins, against the plan's shares.
+       Sign-off's power check counts the annotated pins.
+     - breakdown of the version's routed sign-off run in the run record
+   * - DR-38
+     - Low-power plan. Estimate errors: 98% gated cannot hold with the free registers listed, two unit
+       lines did not recompute, the access registers' saving exceeded their cost, and a 42-bit held
+       denominator on the free clock would cost 0.28 mW.
+     - low
+     - Figures corrected (91% gated, 16.6 mW estimated). The held denominator is gated by the numerator
+       load. A trial power figure before routing checks the estimate.
+     - trial power of the version at the clock-tree stage, sign-off's power
+   * - DR-39
+     - Low-power plan. Exact enables are the old load conditions, which ended at a multiplexer select and
+       now must reach the gate before its earlier clock. Enables from ``pt_tvalid``, from a ``cfg_clk``
+       register or from a synchronizer's first stage were not listed.
+     - medium
+     - The plan tables every enable and its source. Enables come only from ``clk``-domain ports and
+       registers reset by ``rst_n``. An enable under +0.1 ns at synthesis or global route keeps the hold
+       multiplexer with a wider registered enable.
+     - sign-off's gating checks at the slow corner (``slack``) and ``crossings``, global-route timing of
+       the version
+   * - DR-40
+     - Low-power plan. Data registers without reset behind valid gates stay unknown until their first
+       valid, and an enable decoded from a register without reset would clock unknown values into control
+       state.
+     - medium
+     - Every enable is built from reset registers and ports. Data registers without reset are read only
+       under their valid.
+     - ``make VARIANT=lp reset-xcheck`` (four-state reset simulation of the version's RTL), bench
+       ``corereset``
+   * - DR-41
+     - Low-power plan. The cycle-by-cycle port comparison did not name its ports. ``scan_out`` of a netlist
+       shows chain ends, and an RTL-only comparison sees no gate timing.
+     - low
+     - The comparison covers every output of the RTL in every cycle of every bench run, stream data while
+       its valid is low and ``cfg_rdata`` while ``cfg_rvalid`` is low included. ``scan_out`` is tied low in
+       the RTL. The netlists are covered by equivalence with the version's RTL and by sign-off's gate-level
+       run of the bench.
+     - the version's port comparison unit test, equivalence of the placed netlist, sign-off's ``equiv`` and
+       ``gatesim``
+   * - DR-42
+     - Low-power plan. The interface's register map as read did not give the RESULTS register of ECO 1, so
+       its source group was not named.
+     - medium
+     - RESULTS is in the specification of ECO 1, which the version's patched sources carry, and it lives in
+       the configuration registers, which the version leaves unchanged. The locked patch applies unchanged.
+     - bench ``results`` and the port comparison on the version; the patch applied by make
+   * - DR-43
+     - Low-power plan. C1: the pass bit must travel with each term through a bubble at a pass boundary; the
+       capture enable must include configuration accesses; the longitude divider takes both operands at its
+       start; LANES other than 2 is undefined; half of the coefficient bus crosses the lane channel.
+     - medium
+     - The pass travels with the term's valid as in 1.2. The capture enable is the macro's enable of the
+       cycle before, accesses included. The divider normalizes both operands after its start in every
+       release, so the 16 cycles stand. The version refuses to elaborate at other lane counts. The lane
+       product class is read at global route.
+     - the version's unit tests (macro reads a job, evaluator hand-off), bench ``coefaccess`` and
+       ``setswitch``, the evaluator proofs on the version
+   * - DR-44
+     - Low-power plan. A reset released into gated registers tightens removal at the fast corner, and a
+       beat or access in the first cycle after reset needs the gate's latch to have taken a known enable.
+     - low
+     - Enables come from registers and ports, and sign-off times recovery and removal in both modes.
+     - bench ``corereset`` and ``cfgreset`` (an access in the first cycle after each), sign-off's ``slack``

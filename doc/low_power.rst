@@ -89,25 +89,29 @@ C2, clock gates for the units without one (group: registers and clock tree, 13.0
     =====================  ==============================================================  =========  ========
     unit                   groups and enables                                              share on   estimate
     =====================  ==============================================================  =========  ========
-    result output          each of the eight entries: its load or a pop (exact)            1.3%       -3.55
+    result output          entries 1 to 7: its load or a pop (exact)                       0.7%       -3.11
     terrain lookup         each of the twelve stages: the valid entering the stage         1.8%       -3.29
     tile memory            capture of each slot: a read of the slot in the cycle before;   1.8%       -2.25
                            post and select registers: the capture stage's valid
-    point input            each buffer entry: its accept (exact); each stage: advance      1.3%       -1.93
-                           with the valid entering the stage
-    tile loader            input register: a beat taken at the port; header of each slot:  14% / 0%   -1.50
-                           a header beat for that slot (exact); write registers: a beat
-                           taken
+    point input            each stage after the buffer: advance with the valid entering    1.3%       -1.14
+                           the stage
+    tile loader            header of each slot: a header beat for that slot (exact);       0% / 14%   -1.28
+                           write registers: a beat taken
     grid map               each of the four queue entries: its push (exact)                0.2%       -1.66
     point context          scheduler and use-count groups of eight bits or more that       (to be     -0.50
                            hold between points (exact)                                     measured)
     =====================  ==============================================================  =========  ========
 
     The estimate takes each group's registers and tree share from the breakdown, times one minus the new
-    clocked share, less 8% of the group's former power for the gate, the tree above it and data toggles.
-    Valid, reset and counter registers that must see every edge stay on the free clock (about 60 registers).
-    The configuration registers and configuration slave are left as they are (1.19 mW together), because
-    ECO 1's patch touches the configuration registers and the slave runs on ``cfg_clk``.
+    clocked share, less 8% of the group's former power for the gate, the tree above it and data toggles
+    (the groups gated in release 1.1 show about 3% when idle, so 8% is on the safe side). Registers that a
+    port's data enters or leaves from stay on the free clock, so that the port registers keep one clock arrival
+    and the port skew and budgets stay as in release 1.2: the point input's two buffer entries (``pt_tdata``),
+    the tile loader's input register (``tl_tdata``) and the result output's entry 0 (``rs_tdata``,
+    ``rs_tuser``), 233 registers or about 1.5 mW. Valid, reset and counter registers that must see every edge
+    stay on the free clock too (about 60). The configuration registers and configuration slave are left as they
+    are (1.19 mW together), because ECO 1's patch touches the configuration registers and the slave runs on
+    ``cfg_clk``.
 
 Both changes name the groups of the breakdown that call for them. Together:
 
@@ -116,22 +120,25 @@ item                                          mW
 ============================================  ========
 release 1.2, run eco1                         33.71
 C1 coefficient reads                          -3.39
-C1 capture and access registers               -0.65
-C2 result output                              -3.55
+C1 capture and access registers               -0.60
+C2 result output                              -3.11
 C2 terrain lookup                             -3.29
 C2 tile memory                                -2.25
-C2 point input                                -1.93
-C2 tile loader                                -1.50
+C2 point input                                -1.14
+C2 tile loader                                -1.28
 C2 grid map queue                             -1.66
 C2 point context                              -0.50
 added gates (about 45 at 2 uW), valids,       +0.15
-the held denominator
-estimate                                      15.1
+the held denominator (gated, loaded once
+a job)
+estimate                                      16.6
 goal                                          28.0
 ============================================  ========
 
-The margin is 12.9 mW. If the gates saved only half of what C2 estimates (the residual of 8% is the least
-certain figure), the version would still read 22.8 mW.
+The margin is 11.4 mW. If the gates saved only half of what C2 estimates (13.2 mW, the residual of 8% being
+the least certain figure), the version would still read 23.3 mW, and C1 alone gives 29.9 mW. The C1 figure
+takes a read's energy less a disabled cycle's as the 39.7 pJ that the breakdown gives. A trial power figure of
+each layout before routing (below) checks all of these before detailed routing.
 
 Clock gating plan
 -----------------
@@ -141,15 +148,43 @@ gates of release 1.1. In the shift mode ``scan_mode`` is 1, every gate is open, 
 through the gated groups at every edge of the shift clock. In the functional mode ``scan_mode`` is 0. The
 units that lacked a gate get a ``scan_mode`` input under the define.
 
-Registers behind a gate rise from 2,584 of 5,461 (47%) to about 5,380 of about 5,510 (98%), all but the valid,
-reset, synchronizer and counter registers. The mean clocked share of all registers falls from 0.598 to about
-0.12, of which the MAC lanes, monomial generator and dividers (gated in 1.1, clocked in 32% to 72% of the cycles
-while jobs run) make most. Both figures are measured again on the version's routed netlist.
+Registers behind a gate rise from 2,584 of 5,461 (47%) to about 4,990 of about 5,510 (91%). Those left on the
+free clock are the port registers above (233), the valid, reset, synchronizer and counter registers (about 64),
+the configuration registers outside their sets (106), the configuration slave (93) and the evaluator's
+sequencer (27). The mean clocked share of all registers falls from 0.598 to about 0.2, of which the MAC lanes,
+monomial generator and dividers (gated in 1.1, clocked in 32% to 72% of the cycles while jobs run) and the
+free registers make most. Both figures are measured again on the version's routed netlist with
+``scripts/power_breakdown.py --activity``, which also shows whether the gated clock nets carry the workload's
+activity.
 
 A group's register loads exactly in the cycles in which the gate is open, so where the enable equals the old
 load condition the hold branch of the RTL goes (the gate holds the register, and synthesis saves the hold
-multiplexer). A gate's enable is a registered valid, or a valid and the ready of the next stage. The result
-output's enable uses ``rs_tready`` (input budget 3.3 ns) and the tile loader's uses ``tl_tvalid`` (4.2 ns).
+multiplexer). An enable is built only from ports of the ``clk`` domain and from registers that ``rst_n``
+resets, so that no gate sees an unknown enable after reset. No enable comes from a ``cfg_clk`` register or
+from a synchronizer's first stage.
+
+===================  ============================================  ===============================
+gate                 enable built from                             deepest source
+===================  ============================================  ===============================
+result entries 1-7   push (map valid, FIFO state) or pop           ``rs_tready``, 3.3 ns budget
+lookup stages        ``div_valid``, stage valids                   registers
+tile capture, post   read valid of the slot, capture valid         registers
+point input stages   advance and stage valids                      registers and the context's
+                                                                   free count
+loader header        beat valid, header count, load slot           registers
+loader write         beat valid, header count                      registers
+grid queue entries   push, write pointer                           ``map_valid`` from the lookup,
+                                                                   registers
+point context        its own load conditions                       ``pt_tvalid`` (3.3 ns budget)
+coefficient capture  macro enable of the cycle before              registers
+coefficient access   ``coef_req``                                  registers
+held denominator     numerator load                                registers
+===================  ============================================  ===============================
+
+The gates are elements of the tree. The tree builder makes the branch below each gate and balances its
+registers against the free ones, as for the gates of release 1.1. The skew between gated and free registers
+is read at the clock-tree stage. An enable whose slack at synthesis or at global route is under +0.1 ns
+keeps the group's hold multiplexer and takes a wider enable from registers.
 
 Coefficient reads
 -----------------
@@ -164,33 +199,53 @@ lane 1, pass 0 and pass 1            lon num, den    lat den, lon den
 ===================================  ==============  ==================
 
 A configuration access still takes both macro ports for one cycle and the job still ends a cycle later, so
-that the version's schedule is release 1.2's. A coefficient read-back answers from the capture register of its
+that the version's schedule is release 1.2's. The pass bit travels with each term's valid through the fetch,
+capture and lane stages, as it does in release 1.2, so a bubble at the last term of pass 0 or the first of
+pass 1 still pairs each word with its own pass. The lane reassignment is made for two lanes only, and the
+version refuses to elaborate with any other count. A coefficient read-back answers from the capture register of its
 macro, which loads after the access. A write to the inactive set changes a word that no job of the active set
 reads. The count of macro reads a job is measured in a unit test.
 
 Timing at 8.333 ns
 ------------------
 
-Release 1.1's routed classes (run full4, slow corner) give the starting slack of each changed class:
+Release 1.1's routed classes (run full4, slow corner; eco1 differs only in the RESULTS logic) and run eco1's
+figures give the starting slack of each changed class:
 
 ============================================  =========  ===================================================
-class                                         full4      change
+class                                         start      change
 ============================================  =========  ===================================================
 coefficient read (macro to capture)           over +2.0  none; the capture enable is a registered bit
 lane product (capture to product)             +0.950     the pass selects other halves (same 2:1 depth)
 divider operands                              +0.998     a 42-bit hold register and a 2:1 choice at the
                                                          longitude numerator; both from registers
 gate enables, slow corner                     new        a registered valid, or a valid and a port with
-                                                         3.3 or 4.2 ns of input budget, through two or three
-                                                         gates; the gate's clock runs about 0.3 ns ahead of
-                                                         its registers, so at least 3 ns remain
-hold on gated clocks, fast corner             +0.085     gated leaves arrive later than the free ones by the
-                                                         gate's delay; the flow's hold repair answers it as
-                                                         in 1.1 (hold margin setting unchanged)
+                                                         3.3 ns of input budget, through two or three
+                                                         gates; the gate's clock pin is ahead of its
+                                                         registers by the branch below it (about 0.3 ns),
+                                                         so at least 3 ns remain
+port registers                                0.176 skew none; they stay on the free clock
+hold, fast corner, both modes                 +0.081     paths between free and gated registers; the tree
+                                                         balances gated branches and the flow's hold repair
+                                                         answers the rest, as in 1.1
 ============================================  =========  ===================================================
 
-The rule of the fast grade's plan stands here too: a class below +0.1 ns at global route is answered in the
-RTL or the placement before detailed routing.
+The rule of the fast grade's plan stands here too: a setup class below +0.1 ns at global route is answered in
+the RTL or the placement before detailed routing. Hold is repaired by the flow after the tree in both modes,
+as for every release, and read at the clock-tree stage split into paths between free and gated registers.
+The version's lanes take each half of a word from either macro, so half of the coefficient bus now crosses
+the lane channel. The lane product class is read at global route for it.
+
+Trial power before routing
+--------------------------
+
+Each RTL change and layout is judged before routing by power computed as sign-off computes it. Sign-off's
+activity step is run on the layout after the clock tree (``signoff run`` with the layout's DEF at that stage,
+``--only power``, which then stops at the extraction, since nothing is routed), the router writes the
+netlist and placement parasitics (``scripts/trial_parasitics.tcl``), and the static timer reads both with
+the activity at the typical corner (``scripts/trial_power.tcl``). On release 1.1's clock-tree database this
+gave 33.8 mW, against 33.6 mW signed off on its routed layout (run full4). The router's own power report gave
+27.4 mW on the same inputs, with 9.5 mW in registers against the static timer's 16.1, so it is not used.
 
 The flow's sizing after routing
 -------------------------------
@@ -211,8 +266,10 @@ Latency
 -------
 
 None. Point to result, the coefficient access bubble and every handshake are cycle for cycle those of
-release 1.2. A unit test compares the ports of release 1.2 and of the version in every cycle of every
-testbench run.
+release 1.2. A unit test compares every output port of release 1.2 and of the version in every cycle of every
+testbench run, the data of a stream while its valid is low and ``cfg_rdata`` while ``cfg_rvalid`` is low
+included (``scan_out`` is tied low in the RTL). A stuck-open gate changes only power, so the same test counts
+each gate's open cycles in the workload against the count its enable should give.
 
 Drop
 ----
