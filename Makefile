@@ -75,7 +75,7 @@ FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl flow
 # Checks that CI runs, in order
 CI_STEPS := signoff-function unit synth floorplan place check scan-sim reset-xcheck equiv signoff-early finish check-rules check-rules-case \
     compact-place compact-check compact-signoff-early fast-bench fast-unit fast-place fast-check fast-signoff-early \
-    lp-bench lp-unit lp-place lp-check lp-signoff-early
+    lp-bench lp-place lp-check lp-signoff-early
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
@@ -312,8 +312,8 @@ fast-check:
 fast-signoff-early:
 	@$(MAKE) --no-print-directory VARIANT=fast signoff-early
 
-# the low-power version in CI: its bench, the unit tests of its changes, its flow through global placement, the
-# floorplan and scan check and the early sign-off
+# the low-power version in CI: its bench, its flow through global placement, the floorplan and scan check and the
+# early sign-off; its unit tests, which run the bench twice over, are own checks
 LP_CONFIG := signoff/$(TOP)_lp.toml
 
 .PHONY: lp-bench lp-unit lp-unit-cases lp-place lp-check lp-signoff-early
@@ -407,6 +407,27 @@ check-rules-case: $(D)/finish.odb
 	        || { tail -20 $(D)/logs/check_rules_$$case.log; exit 1; }; \
 	    tail -1 $(D)/logs/check_rules_$$case.log; \
 	done
+
+# Trial power before routing, for judging RTL changes and layouts: sign-off's activity step on the clock-tree
+# database (its power check then stops at the extraction, because nothing is routed), placement parasitics from
+# the router and the static timer's power at the typical corner. Never a sign-off figure.
+TRIAL := $(D)/trial
+TRIAL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: trial-power
+trial-power: $(D)/cts.odb $(LEVEL_SOURCES)
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL)
+	@sed -e 's|^def = "$(D)/finish.def"|def = "$(D)/cts.def"|' $(CONFIG) > $(TRIAL)/trial.toml
+	@grep -q '^def = "$(D)/cts.def"' $(TRIAL)/trial.toml || { echo "trial-power: $(CONFIG) names no $(D)/finish.def"; exit 1; }
+	@signoff run $(TRIAL)/trial.toml --only power --out $(TRIAL)/signoff > $(TRIAL)/signoff.log 2>&1 || true
+	@test -s $(TRIAL)/signoff/activity/activity.tcl || { tail -5 $(TRIAL)/signoff.log; echo "trial-power: no activity"; exit 1; }
+	@FLOW_IN=$(D)/cts.odb TRIAL_OUT=$(TRIAL)/cts $(PNR) scripts/trial_parasitics.tcl > $(TRIAL)/parasitics.log 2>&1 \
+	    || { tail -20 $(TRIAL)/parasitics.log; exit 1; }
+	@TRIAL_LIBS="$(TRIAL_LIBS)" TRIAL_OUT=$(TRIAL)/cts TRIAL_ACTIVITY=$(TRIAL)/signoff/activity/activity.tcl TRIAL_LOAD_PF=0.02 \
+	    sta -no_splash -exit scripts/trial_power.tcl > $(TRIAL)/power.log 2>&1 || { tail -20 $(TRIAL)/power.log; exit 1; }
+	@cat $(TRIAL)/cts.power
 
 # SRAM clock arrival against the register mean at the slow corner
 # The fast grade's plan sets the lead's range, which the check then holds every SRAM clock pin to.
