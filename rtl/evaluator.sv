@@ -5,7 +5,9 @@
 // accumulate coefficient times monomial two cycles later. A configuration access to coefficient memory
 // takes the macro ports for one cycle, in which we issue nothing and a valid bit carries the gap to the
 // lanes, so the job ends a cycle later. When the last term has been accumulated both dividers start, and
-// div_valid pulses when both quotients are ready.
+// div_valid pulses when both quotients are ready. The low-power version reads only the latitude macro in
+// pass 0 and only the longitude macro in pass 1, so lane 0 sums the numerators and lane 1 the
+// denominators, and the latitude denominator waits in a register of its own for the division start.
 import rawang_pkg::*;
 
 module evaluator (
@@ -71,6 +73,10 @@ module evaluator (
   /* verilator lint_on UNUSEDSIGNAL */
   logic numerator_load;
   logic division_start;
+`ifdef RAWANG_LP
+  logic issue_pass;
+  logic lon_numerator_load;
+`endif
   acc_t lat_numerator;
   acc_t lat_denominator;
   acc_t lon_numerator;
@@ -143,6 +149,12 @@ module evaluator (
   end
 
   // lanes and hand-off to the dividers
+`ifdef RAWANG_LP
+  if (LANES != 2) begin : g_lane_count
+    $error("the low-power coefficient reads are made for two lanes only");
+  end
+`endif
+
   if (LANES == 4) begin : g_four_lanes
     assign final_pass = 1'b1;
     assign coefficient[0] = latitude_word[17:0];
@@ -156,12 +168,16 @@ module evaluator (
     assign numerator_load = sums_ready_q;
     assign division_start = sums_ready_q;
   end else begin : g_two_lanes
-    // pass 0 is the numerator, pass 1 the denominator
+    // pass of the issued term, and of each stage behind it
     logic pass_q;
     logic fetch_pass_q;
     logic slot_pass_q;
     logic product_pass_q;
     logic sums_pass_q;
+`ifdef RAWANG_LP
+    logic held_clk;
+    acc_t held_denominator_q;
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -182,6 +198,30 @@ module evaluator (
     end
 
     assign final_pass = pass_q;
+`ifdef RAWANG_LP
+    assign issue_pass = pass_q;
+    assign coefficient[0] = slot_pass_q ? longitude_word[17:0] : latitude_word[17:0];
+    assign coefficient[1] = slot_pass_q ? longitude_word[35:18] : latitude_word[35:18];
+    assign numerator_load = sums_ready_q && !sums_pass_q;
+    assign division_start = sums_ready_q && sums_pass_q;
+    assign lon_numerator_load = division_start;
+    assign lat_numerator = accumulator[0];
+    assign lat_denominator = held_denominator_q;
+    assign lon_numerator = accumulator[0];
+    assign lon_denominator = accumulator[1];
+
+    // clock gate: held latitude denominator
+    clock_gate u_held_gate (
+      .clk(clk),
+      .enable(numerator_load),
+      .test_enable(scan_mode),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_denominator_q <= accumulator[1];
+    end
+`else
     assign coefficient[0] = slot_pass_q ? latitude_word[35:18] : latitude_word[17:0];
     assign coefficient[1] = slot_pass_q ? longitude_word[35:18] : longitude_word[17:0];
     assign lat_numerator = accumulator[0];
@@ -190,6 +230,7 @@ module evaluator (
     assign lon_denominator = accumulator[1];
     assign numerator_load = sums_ready_q && !sums_pass_q;
     assign division_start = sums_ready_q && sums_pass_q;
+`endif
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -221,7 +262,13 @@ module evaluator (
   coeff_memory u_coeff_memory (
     .clk(clk),
     .rst_n(rst_n),
+`ifdef RAWANG_LP
+    .scan_mode(scan_mode),
+`endif
     .read_enable(issue),
+`ifdef RAWANG_LP
+    .read_pass(issue_pass),
+`endif
     .read_set(set_q),
     .read_term(term_q),
     .port_busy(port_busy),
@@ -259,7 +306,11 @@ module evaluator (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
+`ifdef RAWANG_LP
+    .numerator_load(lon_numerator_load),
+`else
     .numerator_load(numerator_load),
+`endif
     .numerator(lon_numerator),
     .start(division_start),
     .denominator(lon_denominator),

@@ -93,6 +93,33 @@ module grid_map (
   assign head = queue_q[read_pointer_q];
   assign constants = set_const[head.set];
 
+`ifdef RAWANG_LP
+  for (genvar index = 0; index < 4; index++) begin : g_queue_entry
+    logic entry_clk;
+    entry_t entry_q;
+
+    // clock gate: queue entry
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && (write_pointer_q == 2'(index))),
+      .test_enable(scan_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= '{
+        latitude: map_lat,
+        longitude: map_lon,
+        set: map_set,
+        slot: map_slot,
+        tag: map_tag,
+        status: map_status
+      };
+    end
+
+    assign queue_q[index] = entry_q;
+  end
+`else
   always_ff @(posedge clk) begin
     if (push) begin
       queue_q[write_pointer_q] <= '{
@@ -105,6 +132,7 @@ module grid_map (
       };
     end
   end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

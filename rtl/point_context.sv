@@ -3,7 +3,9 @@
 // Each context enters the ready queue on admission and again when the height of its
 // job returns, and the evaluator takes jobs from the head of the queue, so points keep
 // their order through all four iterations. After the fourth height a context waits in
-// the map queue and is freed when its point moves to the map register.
+// the map queue and is freed when its point moves to the map register. The low-power
+// version also clocks the two queues, the job register and the map register only when
+// they can load.
 import rawang_pkg::*;
 
 module point_context (
@@ -97,6 +99,12 @@ module point_context (
   logic                 map_push;
   logic                 map_load;
   ctx_t                 next_map;
+`ifdef RAWANG_LP
+  logic                 ready_queue_clk;
+  logic                 job_clk;
+  logic                 map_queue_clk;
+  logic                 map_clk;
+`endif
 
   // admission to the lowest free context
   always_comb begin
@@ -209,11 +217,29 @@ module point_context (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gate: ready queue
+  // The queues open on every admission and returning height and keep their push as the
+  // write condition, because a final height is decoded from context registers without reset.
+  clock_gate u_ready_queue_gate (
+    .clk         (clk),
+    .enable      (admit || height_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (ready_queue_clk)
+  );
+
+  always_ff @(posedge ready_queue_clk) begin
+    if (ready_push) begin
+      ready_queue[ready_head + ready_count[1:0]] <= ready_push_ctx;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (ready_push) begin
       ready_queue[ready_head + ready_count[1:0]] <= ready_push_ctx;
     end
   end
+`endif
 
   // job register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,6 +250,23 @@ module point_context (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gate: job register
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (scan_mode),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_ctx <= next_job;
+    job_set <= context_set[next_job];
+    job_s <= context_s[next_job];
+    job_l <= context_l[next_job];
+    job_h <= context_h[next_job];
+  end
+`else
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_ctx <= next_job;
@@ -233,6 +276,7 @@ module point_context (
       job_h <= context_h[next_job];
     end
   end
+`endif
 
   // map queue
   assign map_push = height_valid && final_job;
@@ -251,11 +295,27 @@ module point_context (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gate: map queue
+  clock_gate u_map_queue_gate (
+    .clk         (clk),
+    .enable      (height_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (map_queue_clk)
+  );
+
+  always_ff @(posedge map_queue_clk) begin
+    if (map_push) begin
+      map_queue[map_head + map_count[1:0]] <= height_ctx;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (map_push) begin
       map_queue[map_head + map_count[1:0]] <= height_ctx;
     end
   end
+`endif
 
   // map register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,6 +326,24 @@ module point_context (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gate: map register
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_load),
+    .test_enable (scan_mode),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    map_lat <= context_lat[next_map];
+    map_lon <= context_lon[next_map];
+    map_set <= context_set[next_map];
+    map_slot <= context_slot[next_map];
+    map_tag <= context_tag[next_map];
+    map_status <= context_status[next_map];
+  end
+`else
   always_ff @(posedge clk) begin
     if (map_load) begin
       map_lat <= context_lat[next_map];
@@ -276,6 +354,7 @@ module point_context (
       map_status <= context_status[next_map];
     end
   end
+`endif
 
   // points between admission and the result port
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,11 +6,16 @@
 // retires the current tile. The fast grade registers the head point's half and its set
 // constants in a feed stage ahead of the offset, and forms the scaling product from two
 // partial products that a stage of its own adds, so a point is admitted two cycles later.
+// The low-power version clocks each stage after the buffer only when it advances with a
+// valid half-point entering it.
 import rawang_pkg::*;
 
 module point_input (
   input  logic               clk,
   input  logic               rst_n,
+`ifdef RAWANG_LP
+  input  logic               scan_mode,
+`endif
   // point stream
   input  logic               pt_tvalid,
   output logic               pt_tready,
@@ -79,6 +84,13 @@ module point_input (
   logic [23:0]        fed_offset;
   logic [15:0]        fed_recip;
   logic [4:0]         fed_shift;
+
+`endif
+`ifdef RAWANG_LP
+  logic               offset_clk;
+  logic               scale_clk;
+  logic               sample_clk;
+  logic               line_clk;
 
 `endif
   logic               offset_valid;
@@ -244,6 +256,57 @@ module point_input (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gates: offset, scale and admission stages
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (advance && feed_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (offset_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (advance && offset_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (scale_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (advance && scale_valid && scale_sample),
+    .test_enable (scan_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (advance && scale_valid && !scale_sample),
+    .test_enable (scan_mode),
+    .gated_clk   (line_clk)
+  );
+
+  // offset
+  always_ff @(posedge offset_clk) begin
+    offset_sample <= feed_sample;
+    offset_tag <= head_point.tag;
+    offset_set <= head_point.set;
+    offset_slot <= head_point.slot;
+    offset_recip <= feed_sample ? sample_recip[head_point.set] : line_recip[head_point.set];
+    offset_shift <= feed_sample ? sample_shift[head_point.set] : line_shift[head_point.set];
+    offset_diff <= $signed({1'b0, feed_value}) - $signed({1'b0, feed_offset});
+  end
+
+  // scale
+  always_ff @(posedge scale_clk) begin
+    scale_sample <= offset_sample;
+    scale_tag <= offset_tag;
+    scale_set <= offset_set;
+    scale_slot <= offset_slot;
+    scale_shift <= offset_shift;
+    scale_product <= offset_diff * $signed({1'b0, offset_recip});
+  end
+`else
   // offset
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -257,7 +320,9 @@ module point_input (
     end
   end
 `endif
+`endif
 
+`ifndef RAWANG_LP
   // scale
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -274,6 +339,7 @@ module point_input (
 `endif
     end
   end
+`endif
 
 `ifdef RAWANG_FAST
   // partial products added
@@ -320,6 +386,19 @@ module point_input (
       admit_l <= normalized;
       line_saturated <= saturated;
     end
+  end
+`elsif RAWANG_LP
+  always_ff @(posedge sample_clk) begin
+    admit_s <= normalized;
+    admit_norm_sat <= line_saturated || saturated;
+    admit_tag <= scale_tag;
+    admit_set <= scale_set;
+    admit_slot <= scale_slot;
+  end
+
+  always_ff @(posedge line_clk) begin
+    admit_l <= normalized;
+    line_saturated <= saturated;
   end
 `else
   always_ff @(posedge clk) begin

@@ -256,6 +256,9 @@ module rawang_rpc (
   point_input u_point_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
+`ifdef RAWANG_LP
+    .scan_mode      (scan_mode),
+`endif
     .pt_tvalid      (pt_tvalid),
     .pt_tready      (pt_tready),
     .pt_tdata       (pt_tdata),
@@ -368,6 +371,9 @@ module rawang_rpc (
   terrain_lookup u_terrain_lookup (
     .clk              (clk),
     .rst_n            (core_rst_n),
+`ifdef RAWANG_LP
+    .scan_mode        (scan_mode),
+`endif
     .tile_header      (tile_header),
     .height_offset    (height_offset),
     .height_recip     (height_recip),
@@ -393,6 +399,10 @@ module rawang_rpc (
 
   tile_memory u_tile_memory (
     .clk              (clk),
+`ifdef RAWANG_LP
+    .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
+`endif
     .read_valid       (read_valid),
     .read_slot        (read_slot),
     .read_address     (read_address),
@@ -409,6 +419,9 @@ module rawang_rpc (
   tile_loader u_tile_loader (
     .clk              (clk),
     .rst_n            (core_rst_n),
+`ifdef RAWANG_LP
+    .scan_mode        (scan_mode),
+`endif
     .tl_tvalid        (tl_tvalid),
     .tl_tready        (tl_tready),
     .tl_tdata         (tl_tdata),
@@ -459,6 +472,9 @@ module rawang_rpc (
   result_output u_result_output (
     .clk        (clk),
     .rst_n      (core_rst_n),
+`ifdef RAWANG_LP
+    .scan_mode  (scan_mode),
+`endif
     .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_x      (res_x),

@@ -1,10 +1,15 @@
 // Result FIFO of eight entries and the result stream master. Entries shift towards the
-// head on every transfer, so the stream data always comes straight from entry 0.
+// head on every transfer, so the stream data always comes straight from entry 0. The
+// low-power version clocks entries 1 to 7 only when they load, and entry 0 stays on the
+// free clock with the port.
 import rawang_pkg::*;
 
 module result_output (
   input  logic        clk,
   input  logic        rst_n,
+`ifdef RAWANG_LP
+  input  logic        scan_mode,
+`endif
   // results from the map
   input  logic        res_valid,
   output logic        res_ready,
@@ -44,6 +49,49 @@ module result_output (
       assign entry_load[index] = push && !shifted_valid[index] && shifted_valid[index-1];
     end
 
+`ifdef RAWANG_LP
+    if (index == 0) begin : g_port_entry
+      logic [67:0] data_q;
+
+      always_ff @(posedge clk) begin
+        if (entry_load[index]) begin
+          data_q <= result_word;
+        end else if (pop) begin
+          data_q <= entry_data[index+1];
+        end
+      end
+
+      assign entry_data[index] = data_q;
+    end else begin : g_gated_entry
+      logic        entry_enable;
+      logic        entry_clk;
+      logic [67:0] data_q;
+
+      if (index == DEPTH - 1) begin : g_last
+        assign entry_enable = entry_load[index];
+
+        always_ff @(posedge entry_clk) begin
+          data_q <= result_word;
+        end
+      end else begin : g_shift
+        assign entry_enable = entry_load[index] || pop;
+
+        always_ff @(posedge entry_clk) begin
+          data_q <= entry_load[index] ? result_word : entry_data[index+1];
+        end
+      end
+
+      // clock gate: result entry
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      assign entry_data[index] = data_q;
+    end
+`else
     if (index == DEPTH - 1) begin : g_last
       always_ff @(posedge clk) begin
         if (entry_load[index]) begin
@@ -59,6 +107,7 @@ module result_output (
         end
       end
     end
+`endif
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,12 +3,17 @@
 // from four banks. The bilinear interpolation is rewritten with differences of posts,
 // top = 256 p00 + (p01 - p00) fc and hq = 256 top + (bottom - top) fr, which is exact
 // and needs only short multipliers. The height is ready nine cycles after div_valid and
-// its normalized form three cycles later.
+// its normalized form three cycles later. In the low-power version each datapath stage
+// is clocked only when a valid enters it, while the valid and control pipeline runs on
+// the free clock.
 import rawang_pkg::*;
 
 module terrain_lookup (
   input  logic                       clk,
   input  logic                       rst_n,
+`ifdef RAWANG_LP
+  input  logic                       scan_mode,
+`endif
   // tile headers and height constants of both slots and sets
   input  tile_header_t [1:0]         tile_header,
   input  post_t [1:0]                height_offset,
@@ -87,6 +92,10 @@ module terrain_lookup (
   logic signed [32:0]     height_diff;
   logic signed [49:0]     height_product;
   logic signed [49:0]     height_shifted;
+`ifdef RAWANG_LP
+  logic [STAGES:1]        stage_enable;
+  logic [STAGES:1]        stage_clk;
+`endif
 
   // control pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,10 +115,28 @@ module terrain_lookup (
     read_slot <= stage_slot[2];
   end
 
+`ifdef RAWANG_LP
+  // clock gate: each lookup stage, opened by the valid entering it
+  assign stage_enable = {stage_valid[STAGES-1:1], div_valid};
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage_gate
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_mode),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+`endif
+
   // offset: position relative to the tile origin
   assign lookup_slot = context_slot[div_ctx];
 
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[1]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     row_diff <= 25'(div_lat) - 25'(tile_header[lookup_slot].row_offset);
     col_diff <= 25'(div_lon) - 25'(tile_header[lookup_slot].col_offset);
     row_scale <= tile_header[lookup_slot].row_scale;
@@ -120,7 +147,11 @@ module terrain_lookup (
   assign row_product = row_diff * $signed({1'b0, row_scale});
   assign col_product = col_diff * $signed({1'b0, col_scale});
 
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[2]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     row_position <= 23'(row_product >>> 18);
     col_position <= 23'(col_product >>> 18);
   end
@@ -161,7 +192,11 @@ module terrain_lookup (
     assign bank_row = row_index[5:1] + 5'(row_index[0] && (bank / 2 == 0));
     assign bank_col = col_index[5:1] + 5'(col_index[0] && (bank % 2 == 0));
 
+`ifdef RAWANG_LP
+    always_ff @(posedge stage_clk[3]) begin
+`else
     always_ff @(posedge clk) begin
+`endif
       read_address[bank] <= {bank_row, bank_col[4:1]};
       read_half[bank] <= bank_col[0];
     end
@@ -177,7 +212,11 @@ module terrain_lookup (
 
   assign lookup_clamped = row_out || col_out;
 
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[3]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     row_fraction <= row_clamped[7:0];
     col_fraction <= col_clamped[7:0];
     row_parity <= row_index[0];
@@ -185,6 +224,51 @@ module terrain_lookup (
   end
 
   // fractions and parities wait for the posts
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[4]) begin
+    parity_access <= {row_parity, col_parity};
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    parity_capture <= parity_access;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    parity_select <= parity_capture;
+  end
+
+  for (genvar stage = 4; stage <= 8; stage++) begin : g_row_fraction_delay
+    logic [7:0] fraction_q;
+
+    if (stage == 4) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        fraction_q <= row_fraction;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        fraction_q <= row_fraction_delay[stage-1];
+      end
+    end
+
+    assign row_fraction_delay[stage] = fraction_q;
+  end
+
+  for (genvar stage = 4; stage <= 7; stage++) begin : g_col_fraction_delay
+    logic [7:0] fraction_q;
+
+    if (stage == 4) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        fraction_q <= col_fraction;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        fraction_q <= col_fraction_delay[stage-1];
+      end
+    end
+
+    assign col_fraction_delay[stage] = fraction_q;
+  end
+`else
   always_ff @(posedge clk) begin
     parity_access <= {row_parity, col_parity};
     parity_capture <= parity_access;
@@ -198,6 +282,7 @@ module terrain_lookup (
       row_fraction_delay[stage] <= row_fraction_delay[stage-1];
     end
   end
+`endif
 
   // corners: post (r + i, c + j) lies in bank {r[0] ^ i, c[0] ^ j}
   for (genvar row = 0; row < 2; row++) begin : g_corner_row
@@ -209,7 +294,11 @@ module terrain_lookup (
   assign any_void = (bank_post[0] == VOID_POST) || (bank_post[1] == VOID_POST) || (bank_post[2] == VOID_POST) || (bank_post[3] == VOID_POST);
 
   // post differences
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[7]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     base_post <= corner_post[0][0];
     across <= 17'(corner_post[0][1]) - 17'(corner_post[0][0]);
     down <= 17'(corner_post[1][0]) - 17'(corner_post[0][0]);
@@ -217,13 +306,21 @@ module terrain_lookup (
   end
 
   // horizontal step: the top row and the difference from top to bottom
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[8]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     top <= 25'((26'(base_post) <<< 8) + across * $signed({1'b0, col_fraction_delay[7]}));
     top_to_bottom <= 26'((27'(down) <<< 8) + twist * $signed({1'b0, col_fraction_delay[7]}));
   end
 
   // vertical step
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[9]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (stage_void[8]) begin
       height_fixed <= {height_offset[stage_set[8]], 16'd0};
     end else begin
@@ -232,14 +329,28 @@ module terrain_lookup (
   end
 
   // height normalization
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[10]) begin
+    height_diff <= 33'(height_fixed) - 33'($signed({height_offset[stage_set[9]], 16'd0}));
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
+    height_product <= height_diff * $signed({1'b0, height_recip[stage_set[10]]});
+  end
+`else
   always_ff @(posedge clk) begin
     height_diff <= 33'(height_fixed) - 33'($signed({height_offset[stage_set[9]], 16'd0}));
     height_product <= height_diff * $signed({1'b0, height_recip[stage_set[10]]});
   end
+`endif
 
   assign height_shifted = height_product >>> height_shift[stage_set[11]];
 
+`ifdef RAWANG_LP
+  always_ff @(posedge stage_clk[12]) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (height_shifted > NORM_MAX) begin
       height_h <= NORM_MAX[17:0];
       height_norm_sat <= 1'b1;

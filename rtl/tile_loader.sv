@@ -3,11 +3,16 @@
 // two banks of the row's parity. A complete stream makes the slot pending, or current
 // when no tile is current, and a point with pt_tlast retires the current tile. A stream
 // whose TLAST comes early or late is dropped and flagged, and the slot stays as it was.
+// The low-power version clocks each slot's header only on its header beats and the write
+// registers only on a beat taken.
 import rawang_pkg::*;
 
 module tile_loader (
   input  logic               clk,
   input  logic               rst_n,
+`ifdef RAWANG_LP
+  input  logic               scan_mode,
+`endif
   // tile stream
   input  logic               tl_tvalid,
   output logic               tl_tready,
@@ -45,6 +50,9 @@ module tile_loader (
   logic        beat_taken;
   logic        tile_complete;
   logic        load_free;
+`ifdef RAWANG_LP
+  logic        write_clk;
+`endif
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,6 +95,38 @@ module tile_loader (
   end
 
   // header of the slot being loaded
+`ifdef RAWANG_LP
+  for (genvar slot = 0; slot < 2; slot++) begin : g_header
+    logic header_clk;
+    tile_header_t header_q;
+
+    // clock gate: header of the slot
+    clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (beat_taken && (load_slot == 1'(slot)) && (header_count != HEADER_DONE)),
+      .test_enable (scan_mode),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      case (header_count)
+        2'd0: begin
+          header_q.set <= beat_data[31];
+          header_q.row_offset <= beat_data[23:0];
+        end
+        2'd1: begin
+          header_q.col_offset <= beat_data[23:0];
+        end
+        default: begin
+          header_q.row_scale <= beat_data[15:0];
+          header_q.col_scale <= beat_data[31:16];
+        end
+      endcase
+    end
+
+    assign tile_header[slot] = header_q;
+  end
+`else
   always_ff @(posedge clk) begin
     if (beat_taken) begin
       case (header_count)
@@ -106,6 +146,7 @@ module tile_loader (
       endcase
     end
   end
+`endif
 
   // post writes: row k / 32, columns 2 (k mod 32) and 2 (k mod 32) + 1
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +157,19 @@ module tile_loader (
     end
   end
 
+`ifdef RAWANG_LP
+  // clock gate: write registers
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_taken),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     write_slot <= load_slot;
     write_row_parity <= post_index[5];
     write_address <= {post_index[10:6], post_index[4:1]};

@@ -2,11 +2,17 @@
 // and bank b of slot t is u_tile_t_b. A lookup reads the four banks of one slot in one
 // cycle while the loader writes half-words into the other slot. Every macro output goes
 // straight into a capture register, and the slot and half-word select follow a cycle
-// later into the post registers.
+// later into the post registers. In the low-power version the capture registers of a slot
+// load only in a cycle after a read of that slot, and the select and post registers only
+// behind a valid read.
 import rawang_pkg::*;
 
 module tile_memory (
   input  logic             clk,
+`ifdef RAWANG_LP
+  input  logic             rst_n,
+  input  logic             scan_mode,
+`endif
   // lookup reads
   input  logic             read_valid,
   input  logic             read_slot,
@@ -34,6 +40,14 @@ module tile_memory (
   logic [3:0]             access_half;
   logic                   capture_slot;
   logic [3:0]             capture_half;
+`ifdef RAWANG_LP
+  logic [1:0]             slot_read_q;
+  logic                   capture_valid_q;
+  logic [1:0]             capture_clk;
+  logic                   access_clk;
+  logic                   select_clk;
+  logic                   post_clk;
+`endif
 
   // write data and mask
   assign write_mask = write_half ? 32'hFFFF_0000 : 32'h0000_FFFF;
@@ -149,6 +163,70 @@ module tile_memory (
     .read_data    (macro_data[1][3])
   );
 
+`ifdef RAWANG_LP
+  // reads of each slot in the cycle before, and the capture valid behind them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_read_q <= '0;
+      capture_valid_q <= 1'b0;
+    end else begin
+      slot_read_q <= {read_valid && read_slot, read_valid && !read_slot};
+      capture_valid_q <= |slot_read_q;
+    end
+  end
+
+  // clock gate: capture of each slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_capture
+    logic [3:0][31:0] word_q;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (slot_read_q[slot]),
+      .test_enable (scan_mode),
+      .gated_clk   (capture_clk[slot])
+    );
+
+    // capture at the macro pins
+    always_ff @(posedge capture_clk[slot]) begin
+      word_q <= macro_data[slot];
+    end
+
+    assign capture_word[slot] = word_q;
+  end
+
+  // clock gates: select and post registers
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (access_clk)
+  );
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (|slot_read_q),
+    .test_enable (scan_mode),
+    .gated_clk   (select_clk)
+  );
+
+  clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (capture_valid_q),
+    .test_enable (scan_mode),
+    .gated_clk   (post_clk)
+  );
+
+  // select timing follows the access
+  always_ff @(posedge access_clk) begin
+    access_slot <= read_slot;
+    access_half <= read_half;
+  end
+
+  always_ff @(posedge select_clk) begin
+    capture_slot <= access_slot;
+    capture_half <= access_half;
+  end
+`else
   // capture at the macro pins
   always_ff @(posedge clk) begin
     capture_word <= macro_data;
@@ -161,6 +239,7 @@ module tile_memory (
     capture_slot <= access_slot;
     capture_half <= access_half;
   end
+`endif
 
   // slot and half-word select
   for (genvar bank = 0; bank < 4; bank++) begin : g_select
@@ -168,7 +247,11 @@ module tile_memory (
 
     assign word = capture_slot ? capture_word[1][bank] : capture_word[0][bank];
 
+`ifdef RAWANG_LP
+    always_ff @(posedge post_clk) begin
+`else
     always_ff @(posedge clk) begin
+`endif
       bank_post[bank] <= capture_half[bank] ? word[31:16] : word[15:0];
     end
   end
