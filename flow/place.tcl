@@ -9,8 +9,33 @@ if {[info exists ::env(FLOW_SDC)] && [file exists $::env(FLOW_SDC)]} {
 }
 set block [ord::get_db_block]
 
+# gated clock pins held out of global placement
+proc gated_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins [list $iterm $net] }
+        }
+    }
+    return $pins
+}
+set held_clock_pins {}
+if {$place_hold_gated_clocks} {
+    set held_clock_pins [gated_clock_pins $block]
+}
+foreach pin $held_clock_pins { [lindex $pin 0] disconnect }
+if {$place_hold_gated_clocks} {
+    puts "place: [llength $held_clock_pins] gated clock pins held out of global placement"
+}
+
 # first global placement, on wire length alone
 global_placement -density $place_density
+
+# Scan stitching finds each register's clock, so the gated pins are joined for it.
+foreach pin $held_clock_pins { lassign $pin iterm net; $iterm connect $net }
 
 # scan stitching
 # Chains are stitched here by location on the first placement, once the script is in the flow.
@@ -21,11 +46,36 @@ if {[file exists $scan_stitch]} {
     puts "place: no scan stitching in the flow yet ($scan_stitch_script)"
 }
 
+foreach pin $held_clock_pins { [lindex $pin 0] disconnect }
+
 # second global placement, from the first, timed with ideal clocks
 if {$place_timing_driven && [info exists ::env(FLOW_SDC)] && [file exists $::env(FLOW_SDC)]} {
     global_placement -density $place_density -skip_initial_place -timing_driven
 } else {
     global_placement -density $place_density -skip_initial_place
+}
+
+# each gate at the centre of its registers
+foreach pin $held_clock_pins { lassign $pin iterm net; $iterm connect $net }
+if {$place_hold_gated_clocks} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        set gclk [$inst findITerm GCLK]
+        if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[$gclk getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} continue
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr moved_gates
+    }
+    puts "place: $moved_gates clock gates moved to the centre of their registers"
 }
 
 # port buffers and electrical repair

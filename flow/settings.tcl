@@ -122,6 +122,10 @@ set trunk_layers {Metal4 Metal5}
 
 # placement
 set place_density 0.62
+# Registers behind a clock gate share a net of a few dozen pins, which global placement pulls together like
+# any signal net, while it leaves the free clock's large net out. Where this is set, the gated clock pins
+# are held out of both global placements and each gate then stands at the centre of its registers.
+set place_hold_gated_clocks 0
 
 # repair on the routed database, in stages that run it, as percent of the limits kept in hand
 set route_repair_slew_margin 20
