@@ -153,62 +153,80 @@ reads_test() {
   report coefficient_reads "$status" ", workload: release 1.2 $(reads_summary "$out/default/$workload"); version $(reads_summary "$out/$1/$workload")"
 }
 
-# Gate open counts in the workload: every gate that the version adds must open in exactly as many cycles as the
-# events that its group loads on
-gate_test() {
-  status=1
-  log=$out/$1/test-workload.log
-  if [ -f "$log" ] && [ -f "$out/default/test-workload.log" ]; then
-    awk '
-      function gate(path) {
-        sub(/^rawang_tb\.dut\./, "", path)
-        sub(/\.u_gate_open_monitor$/, "", path)
-        return path
+# Gate open counts: every gate that the version adds must open in exactly as many cycles as the events that its
+# group loads on. The workload gives the open shares, and the FIFO and tile swap runs open the gates that the
+# workload leaves shut (the last result entry, the second slot's header and capture).
+# $1 log of release 1.2, $2 log of the version, $3 list to write
+compare_gates() {
+  awk '
+    function gate(path) {
+      sub(/^rawang_tb\.dut\./, "", path)
+      sub(/\.u_gate_open_monitor$/, "", path)
+      return path
+    }
+    FNR == 1 { build++ }
+    build == 1 && /^gate open / { known[gate($3)] = 1 }
+    build == 2 && /^gate open / { open[gate($3)] = $4 }
+    build == 2 && /^gate events / { events[$3] = $4 }
+    build == 2 && /^gate cycles / { cycles = $3 }
+    END {
+      if (cycles == 0) {
+        print "  the version'"'"'s run counted no cycles, FAILED"
+        exit 1
       }
-      FNR == 1 { build++ }
-      build == 1 && /^gate open / { known[gate($3)] = 1 }
-      build == 2 && /^gate open / { open[gate($3)] = $4 }
-      build == 2 && /^gate events / { events[$3] = $4 }
-      build == 2 && /^gate cycles / { cycles = $3 }
-      END {
-        if (cycles == 0) {
-          print "  the version'"'"'s workload counted no cycles"
-          exit 1
-        }
-        for (name in events)
-          if (!(name in open)) {
-            printf "  %s: no such gate, FAILED\n", name
-            failures++
-          }
-        for (name in open) {
-          if (name in known)
-            continue
-          added++
-          share = sprintf("%.1f%%", 100 * open[name] / cycles)
-          if (!(name in events)) {
-            printf "  %s: open %d cycles (%s), no event count, FAILED\n", name, open[name], share
-            failures++
-          } else if (open[name] != events[name]) {
-            printf "  %s: open %d cycles (%s), %d events, FAILED\n", name, open[name], share, events[name]
-            failures++
-          } else {
-            printf "  %s: open %d cycles (%s), %d events\n", name, open[name], share, events[name]
-          }
-        }
-        if (added == 0) {
-          print "  the version adds no clock gate"
+      for (name in events)
+        if (!(name in open)) {
+          printf "  %s: no such gate, FAILED\n", name
           failures++
         }
-        printf "  %d gates added of %d, %d cycles of clk\n", added, length(open), cycles
-        exit failures != 0
-      }' "$out/default/test-workload.log" "$log" | sort > "$out/$1.gates.txt"
-    status=0
-    [ "$(grep -c FAILED "$out/$1.gates.txt")" = 0 ] && [ -s "$out/$1.gates.txt" ] || status=1
-    cat "$out/$1.gates.txt"
-    detail=", $(sed -n 's/^  \([0-9]* gates added.*\)/\1/p' "$out/$1.gates.txt")"
+      for (name in open) {
+        if (name in known)
+          continue
+        added++
+        share = sprintf("%.1f%%", 100 * open[name] / cycles)
+        if (!(name in events)) {
+          printf "  %s: open %d cycles (%s), no event count, FAILED\n", name, open[name], share
+          failures++
+        } else if (open[name] != events[name]) {
+          printf "  %s: open %d cycles (%s), %d events, FAILED\n", name, open[name], share, events[name]
+          failures++
+        } else {
+          printf "  %s: open %d cycles (%s), %d events\n", name, open[name], share, events[name]
+        }
+      }
+      if (added == 0) {
+        print "  the version adds no clock gate, FAILED"
+        failures++
+      }
+      printf "  %d gates added of %d, %d cycles of clk\n", added, length(open), cycles
+      exit failures != 0
+    }' "$1" "$2" | sort > "$3"
+  [ -s "$3" ] && ! grep -q FAILED "$3"
+}
+
+# $1 build of the version, then further runs
+gate_test() {
+  build=$1
+  shift
+  status=1
+  if [ -f "$out/$build/test-workload.log" ] && [ -f "$out/default/test-workload.log" ]; then
+    compare_gates "$out/default/test-workload.log" "$out/$build/test-workload.log" "$out/$build.gates.txt" && status=0
+    cat "$out/$build.gates.txt"
+    detail=", $(sed -n 's/^  \([0-9]* gates added.*\)/\1/p' "$out/$build.gates.txt")"
   else
     detail=", no workload run of both builds"
   fi
+  for run in "$@"; do
+    list=$out/$build.gates_$run.txt
+    if [ -f "$out/$build/$run.log" ] && [ -f "$out/default/$run.log" ] \
+      && compare_gates "$out/default/$run.log" "$out/$build/$run.log" "$list"; then
+      echo "  $run: $(grep -c " events$" "$list") added gates open as their events"
+    else
+      echo "  $run:"
+      grep -h "FAILED" "$list" 2>/dev/null || echo "  no run of both builds"
+      status=1
+    fi
+  done
   report gates "$status" "$detail"
 }
 
@@ -234,7 +252,7 @@ fi
 report ports "$status" ", every output of every bench run at every edge of clk and cfg_clk"
 
 reads_test version
-gate_test version
+gate_test version test-backpressure test-tileswap
 
 # lookup latency, with scan_mode held low for units that gained a gate
 status=1
