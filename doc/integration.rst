@@ -315,6 +315,25 @@ layers, the reserved tracks, the TopMetal1 straps and the feed points of
   all), with the one lockup latch between ``clk`` and ``cfg_clk`` on chain 5, as the
   grade's scan description gives them.
 
+Low-power version (release 1.5)
+-------------------------------
+
+The low-power version is release 1.2's function at 120 MHz in less power (:doc:`low_power`). Its views are kept
+under ``handoff/lp`` and built by ``make VARIANT=lp handoff``. The top cell, every port, the register map, the
+interface, the clocks, the port budgets, the outline, the keep-out, the pins, the reserved tracks, the TopMetal1
+straps and the feed points are those of release 1.2. For the chip:
+
+- Every output port is cycle for cycle that of release 1.2, so nothing changes in latency, rate or order. A unit
+  test compares all outputs of both in every cycle of every testbench run.
+- The sustained workload takes 16.6 mW at the typical corner (run lpsign1), against 33.7 mW for release 1.2.
+  The chip's power and drop budgets for the block can be cut by half. The drop inside the block falls with it.
+- About 88% of the registers sit behind 55 clock gates, each opened by ``scan_mode`` in the shift mode, so the
+  scan ports, protocol and shift timing are those of release 1.2. The chains are stitched from the version's
+  placement: eight chains of 688 or 689 flops (5,507 in all), with one lockup latch between ``clk`` and
+  ``cfg_clk``, as its scan description gives them.
+- The coefficient memory reads one macro a pass, so a coefficient access still costs the job one cycle, as in
+  release 1.2.
+
 Known limits
 ------------
 
