@@ -297,45 +297,70 @@ fi
 report proofs "$status" ", $(grep -h "DONE" "$out/proofs.log" 2>/dev/null | tail -1 | sed 's/.*DONE/DONE/')"
 
 # faulty copies, each of which must fail its test
-# $1 fault, $2 test (ports, coefficient_reads or gates), then the runs that it needs
+# $1 fault, $2 test (ports, coefficient_reads, gates, probes or proofs), $3 probe message or proof assertion, then
+# the runs that it needs
 expect_failure() {
   fault=$1
   test=$2
-  shift 2
+  expected=$3
+  shift 3
   name=case_$fault
   copy=$out/cases/$fault
-  detail=""
   passed_before=$passed
   failed_before=$failed
   if ! sh tests/cases/lp_unit_faults.sh "$fault" "$rtl" "$copy" > "$out/$name.log" 2>&1; then
-    detail=", the faulty copy could not be made: $(tail -1 "$out/$name.log")"
-  elif ! build_bench "$name" "$copy" -DRAWANG_LP; then
-    detail=", the faulty copy did not build"
-  else
-    case $test in
-      ports) compare_ports "$name" "$@" ;;
-      *) for run in "$@"; do run_bench "$name" "$run"; done
-         if [ "$test" = gates ]; then gate_test "$name"; else reads_test "$name"; fi ;;
-    esac > "$out/$name.test.log" 2>&1
-    passed=$passed_before
-    failed=$failed_before
-    result=$(grep -h -e "differs at" -e "FAILED" -e "FAIL" "$out/$name.test.log" | head -1 | sed 's/^ *//')
-    if grep -q -e "differs at" -e ": FAILED" -e ", FAILED" "$out/$name.test.log"; then
-      detail=" (failed as it must: $result)"
-      report "$name" 0 "$detail"
-      return
-    fi
-    detail=", $test passed on the faulty copy"
+    report "$name" 1 ", the faulty copy could not be made: $(tail -1 "$out/$name.log")"
+    return
   fi
-  report "$name" 1 "$detail"
+  case $test in
+    probes)
+      (cd "$src" && PROBE_DEFINES=RAWANG_LP PROBE_PERIOD_NS=8.333 sh tests/unit/probe_bench.sh "$copy" "$out/$name" "$@") \
+        > "$out/$name.test.log" 2>&1
+      result=$(grep -h -m1 "PROBE FAIL.*$expected" "$out/$name.test.log")
+      ;;
+    proofs)
+      sed "s|^$rtl/|$copy/|" "$out/evaluator_proofs.sby" > "$out/$name.sby"
+      rm -rf "$out/$name.proofs"
+      timeout 900 sby -f -d "$out/$name.proofs" "$out/$name.sby" > "$out/$name.test.log" 2>&1
+      result=$(grep -h -m1 "failed assertion .*\.$expected " "$out/$name.test.log" | sed 's/.*summary: *//')
+      ;;
+    *)
+      if ! build_bench "$name" "$copy" -DRAWANG_LP; then
+        report "$name" 1 ", the faulty copy did not build"
+        return
+      fi
+      case $test in
+        ports) compare_ports "$name" "$@" ;;
+        *) for run in "$@"; do run_bench "$name" "$run"; done
+           if [ "$test" = gates ]; then gate_test "$name"; else reads_test "$name"; fi ;;
+      esac > "$out/$name.test.log" 2>&1
+      passed=$passed_before
+      failed=$failed_before
+      result=""
+      if grep -q -e "differs at" -e ": FAILED" -e ", FAILED" "$out/$name.test.log"; then
+        result=$(grep -h -e "differs at" -e "FAILED" -e "FAIL" "$out/$name.test.log" | head -1 | sed 's/^ *//')
+      fi
+      ;;
+  esac
+  if [ -n "$result" ]; then
+    report "$name" 0 " (failed as it must: $result)"
+  else
+    report "$name" 1 ", $test did not fail on the faulty copy$([ "$expected" = - ] || echo " with '$expected'")"
+  fi
 }
 
+# the faulty copies that lp_unit_faults.sh lists, one a line: fault|test|message or assertion|runs
 if [ "$mode" = cases ]; then
-  expect_failure macro_both_passes coefficient_reads +test=workload
-  expect_failure lookup_stage_open gates +test=workload
-  expect_failure result_entry_no_pop ports +test=backpressure
-  expect_failure held_denominator_lane ports +test=workload
-  expect_failure lane_pass_inverted ports +test=workload
+  cases=$(sh tests/cases/lp_unit_faults.sh list)
+  [ -n "$cases" ] || report cases 1 ", lp_unit_faults.sh lists no faulty copy"
+  for line in $(echo "$cases" | tr ' ' '~'); do
+    fault=$(echo "$line" | cut -d'|' -f1)
+    test=$(echo "$line" | cut -d'|' -f2)
+    expected=$(echo "$line" | cut -d'|' -f3 | tr '~' ' ')
+    runs=$(echo "$line" | cut -d'|' -f4 | tr ',' ' ')
+    [ "$runs" = - ] && runs=""
+    expect_failure "$fault" "$test" "$expected" $runs
+  done
 fi
 
 echo "summary: $passed passed, $failed failed"
