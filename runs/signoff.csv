@@ -63,3 +63,19 @@ rawang_rpc_fast,setup_slack_ns,0.101778
 rawang_rpc_fast,synth_cells,47257
 rawang_rpc_fast,timed_endpoints,26834
 rawang_rpc_fast,wire_length_um,2.60924e+06
+rawang_rpc_lp,bench_lanes,2
+rawang_rpc_lp,bench_point_interval,155.97
+rawang_rpc_lp,cell_area_um2,756739
+rawang_rpc_lp,core_area_um2,2.18379e+06
+rawang_rpc_lp,die_area_um2,2.22992e+06
+rawang_rpc_lp,excepted_endpoints,44
+rawang_rpc_lp,exceptions,10
+rawang_rpc_lp,hold_slack_ns,0.053695
+rawang_rpc_lp,lane_cycles_per_point,311.94
+rawang_rpc_lp,max_delays_ns,20
+rawang_rpc_lp,period_ns,8.333
+rawang_rpc_lp,power_mw,16.5753
+rawang_rpc_lp,setup_slack_ns,0.83721
+rawang_rpc_lp,synth_cells,43334
+rawang_rpc_lp,timed_endpoints,26176
+rawang_rpc_lp,wire_length_um,2.65196e+06
