@@ -125,6 +125,7 @@ $(D)/constraints/func.sdc: $(FUNC_SDC)
 
 # The grade's or version's design description for sign-off: the ECO's, with the define and the periods
 $(D)/design.json: $(ECO_SRC)/design.json $(SDC) scripts/grade_design.py
+	@mkdir -p $(@D)
 	@python3 scripts/grade_design.py $(ECO)/design.json $@ --define $(GRADE_DEFINES) --periods $(GRADE_PERIODS) --sdc $(SDC)
 else ifneq ($(VARIANT),)
 # A derivative takes the netlist of the patched sources as the ECO synthesizes them.
@@ -233,7 +234,7 @@ $(D)/equiv/passed: $(D)/equiv.inputs
 signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION)
 
-signoff-early: $(PLACED).odb
+signoff-early: $(PLACED).odb $(LEVEL_SOURCES)
 	signoff run $(CONFIG) --early $(PLACED).def
 
 signoff-ci: signoff-function signoff-early
