@@ -596,12 +596,16 @@ check-model-case: liberty $(SHIFT_VIEW_SDC)
 	done
 
 # ten worst setup endpoints in func at the slow corner, ten worst hold endpoints in both modes at the fast one
+# PATHS_SPEF_DIR may name a sign-off run's parasitics folder, whose SPEF of each corner is then timed in place
+# of the router's extraction.
+PATHS_SPEF_DIR ?=
 worst-paths: $(ROUTED_DB) scripts/worst_paths.tcl scripts/view_corners.tcl
 	@mkdir -p $(D)/logs
 	@rm -f $(D)/worst_paths.txt
 	@for run in func:$(SDC):slow:setup func:$(SDC):fast:hold shift:$(SDC_SHIFT):fast:hold; do \
 	    set -- $$(echo $$run | tr : ' '); \
-	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$$2 PATHS_MODE=$$1 PATHS_CORNER=$$3 PATHS_CHECK=$$4 PATHS_OUT=$(D)/worst_paths.txt \
+	    spef=$$(if [ -n "$(PATHS_SPEF_DIR)" ]; then ls $(PATHS_SPEF_DIR)/$$3_*.spef; fi); \
+	    FLOW_IN=$(ROUTED_DB) FLOW_SDC=$$2 PATHS_MODE=$$1 PATHS_CORNER=$$3 PATHS_CHECK=$$4 PATHS_OUT=$(D)/worst_paths.txt PATHS_SPEF=$$spef \
 	        $(PNR) scripts/worst_paths.tcl > $(D)/logs/worst_paths_$$1_$$3.log 2>&1 \
 	        || { tail -20 $(D)/logs/worst_paths_$$1_$$3.log; exit 1; }; \
 	done
