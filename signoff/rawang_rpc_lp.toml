@@ -117,10 +117,10 @@ build = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb plant-swapped-view"
 command = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb check-model"
 says = "check_model: FAIL slow: "
 needs = ["build/rawang_rpc_lp/finish.odb", "build/rawang_rpc_lp/views/rawang_rpc_slow.lib", "build/rawang_rpc_lp/views/rawang_rpc_typ.lib",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
     "build/rawang_rpc_lp/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_view.sdc",
     "build/rawang_rpc_lp/views/rawang_rpc_slow.spef", "build/rawang_rpc_lp/views/rawang_rpc_typ.spef",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.spef"]
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.spef"]
 release = true
 
 [[fault]]
@@ -129,10 +129,10 @@ build = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb plant-shifted-reset-a
 command = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb check-model"
 says = "check_model: FAIL slow: rst_n"
 needs = ["build/rawang_rpc_lp/finish.odb", "build/rawang_rpc_lp/views/rawang_rpc_slow.lib", "build/rawang_rpc_lp/views/rawang_rpc_typ.lib",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
     "build/rawang_rpc_lp/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_view.sdc",
     "build/rawang_rpc_lp/views/rawang_rpc_slow.spef", "build/rawang_rpc_lp/views/rawang_rpc_typ.spef",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.spef"]
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.spef"]
 release = true
 
 [[fault]]
@@ -141,10 +141,10 @@ build = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb plant-swapped-shift-v
 command = "make VARIANT=lp -o build/rawang_rpc_lp/finish.odb check-model"
 says = "check_model: FAIL shift_slow: "
 needs = ["build/rawang_rpc_lp/finish.odb", "build/rawang_rpc_lp/views/rawang_rpc_slow.lib", "build/rawang_rpc_lp/views/rawang_rpc_typ.lib",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_slow.lib",
     "build/rawang_rpc_lp/views/rawang_rpc_shift_fast.lib", "build/rawang_rpc_lp/views/rawang_rpc_shift_view.sdc",
     "build/rawang_rpc_lp/views/rawang_rpc_slow.spef", "build/rawang_rpc_lp/views/rawang_rpc_typ.spef",
-    "build/rawang_rpc_lp/views/rawang_rpc_lp.spef"]
+    "build/rawang_rpc_lp/views/rawang_rpc_fast.spef"]
 release = true
 
 [[fault]]
