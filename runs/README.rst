@@ -209,3 +209,20 @@ otherwise. Area is standard-cell area without fill.
      - 4 tracks (global route)
      - 0
      - 797,224
+   * - :doc:`lp_layouts`, lp1 to lp4
+     - low-power RTL (``f5965aa``), 43,334 cells, on the 1.1 floorplan; lp2 with gated clock pins held out of
+       global placement, lp3 with strips below slots 0 and 1, lp4 with strips outside pair 3's mouth
+     - global route (trial power 16.7 mW at the clock-tree stage of lp1)
+     - +0.515, +0.648, +0.909, +0.621 (global route)
+     - +0.052, +0.066 (global route, before its hold repair)
+     - 5, 9, 1, 55 tracks
+     - n/a
+     - not recorded
+   * - :doc:`lp_signoff`, lpsign1, lpsign2, lprel1 and lprel2
+     - low-power version, layout lp3 (commit ``1ab18e5``), 16.58 mW
+     - GDS, full sign-off, then ``--record`` and ``--release``; fresh ``make signoff`` of ``eef6e9d``
+     - +0.837 (sign-off)
+     - +0.054 (sign-off; shift +0.054)
+     - 1 track (last iterations)
+     - 0
+     - 756,739
