@@ -202,7 +202,9 @@ copy of the project needs, and the copy of the fast grade's configuration had re
 ``rawang_rpc_fast.lib`` and ``rawang_rpc_fast.spef`` (the fast corner's) to names that do
 not exist, so the copy lacked them and its ``make check-model`` failed without the
 fault. The other eight were caught and the record matched. The configuration was
-corrected in ``f1d9e0e`` and the release run repeated as lprel2 (result below).
+corrected in ``f1d9e0e`` and the release run repeated as lprel2 on that commit, which
+gave SIGNOFF PASS (32 passed): all eleven faults planted in the version's build and
+caught, record matched, nothing pending.
 
 ``make signoff`` on a fresh clone of ``eef6e9d`` with an empty build folder (120
 minutes at the default of 4 threads) built and signed off all five levels, with their

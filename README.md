@@ -7,8 +7,9 @@ against a 64 x 64 elevation tile, maps the ground position to the output grid an
 sends the result on a second AXI4-Stream. Coefficients and constants are written over
 AXI4-Lite. The block is one flat level, `rawang_rpc`, on IHP SG13G2 at 120 MHz, with
 45,100 standard cells after synthesis, two MAC lanes and ten SRAM macros. Release 1.3
-is a compact derivative of the same function in 85% of the die, and release 1.4 a
-150 MHz grade of it on the same die.
+is a compact derivative of the same function in 85% of the die, release 1.4 a
+150 MHz grade of it on the same die, and release 1.5 a low-power version at 120 MHz
+that takes half the power of release 1.2.
 
 ![Finished layout of rawang_rpc: tile macro pairs in the north row and south-west, coefficient macros at the south centre, keep-out in the north-east](runs/layout.png)
 
@@ -56,8 +57,9 @@ commit `a489825`, which adds only full4's record to `348f15b`. Own checks are th
 Signed off: `signoff run` gives SIGNOFF PASS on runs `full4` and `rel2` (release 1.1),
 on runs `eco1` and `rel3` (ECO 1, release 1.2), on runs `compact1` and `crel1`
 (the compact derivative, release 1.3) and on runs `fsign2` and `frel1` (the 150 MHz
-grade, release 1.4), and the project's own checks (`make own-checks`, `make
-eco-checks`, `make VARIANT=compact own-checks`, `make VARIANT=fast own-checks`) pass. The frozen RTL is that of commit
+grade, release 1.4) and on runs `lpsign2` and `lprel1` (the low-power version, release 1.5),
+and the project's own checks (`make own-checks`, `make eco-checks`, `make VARIANT=compact
+own-checks`, `make VARIANT=fast own-checks`, `make VARIANT=lp own-checks`) pass. The frozen RTL is that of commit
 `26be15f`; ECO 1 changes it only through its patch in `eco/`.
 
 Open, and listed here because no check fails on them:
@@ -98,6 +100,83 @@ Open, and listed here because no check fails on them:
   flops hang on clock leaves whose sinks lie up to 403 um away, since nearer leaves were
   full or outside the arrival window. The patch script's own proof has no failing case;
   the equivalence check of the ECO netlist stands behind it. CI does not run the ECO.
+
+## Release 1.5: the low-power version
+
+Release 1.5 (sign-off level `rawang_rpc_lp`) is release 1.2's function, the frozen RTL
+with ECO 1's RESULTS register, at 120 MHz on release 1.1's die, in at most 28.0 mW in
+the sustained workload at the typical corner. Its plan is
+[doc/low_power.rst](doc/low_power.rst), which breaks release 1.2's 33.71 mW down by unit
+and kind from sign-off's figures of run eco1 and was reviewed before the RTL changed
+(DR-33 to DR-44). Registers and their clock tree took 70% of the power, with 2,770
+registers clocked in every cycle although a register's output changes in 1.1% of them,
+and the two coefficient macros took 6.8 mW, since each pass of a job read both. The
+define `RAWANG_LP`, set in the version's own design description, makes two changes, and
+without it every module elaborates to the frozen netlist. Pass 0 of a job now reads only
+the latitude macro and pass 1 only the longitude macro, each word giving both mantissas
+of its term to the two lanes, so a job reads 40 words instead of 80. And 43 clock gates
+(with `scan_mode` as test enable) hold the register groups of the units that had none,
+each opened by its group's load condition or by the valid entering a pipeline stage,
+so that 88% of the registers sit behind a gate. Every output port is cycle for cycle
+release 1.2's, which a unit test compares in every bench run. In the layout the gated
+clock pins are held out of global placement, because the placer otherwise pulled each
+gated group together ([runs/lp_layouts.rst](runs/lp_layouts.rst)). `make VARIANT=lp
+TARGET` builds it in `build/rawang_rpc_lp`, and its views are under `handoff/lp`.
+Figures are from sign-off run `lpsign2` (`signoff run signoff/rawang_rpc_lp.toml
+--record` on layout lp3, built from commit `1ab18e5`,
+[runs/lp_signoff.rst](runs/lp_signoff.rst)) unless the row names a make target.
+
+![Layout of the low-power version: the same floorplan as release 1.1](runs/lp_layout.png)
+
+*Layout lp3 of the low-power version (commit `1ab18e5`), drawn by `make VARIANT=lp picture`.*
+
+| target | specification | measured | run |
+|---|---|---|---|
+| power, sustained workload, typical corner | at most 28.0 mW | 16.58 mW (release 1.2: 33.71 mW) | lpsign2 |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.837 ns | lpsign2 |
+| AXI4-Lite clock, core clock divided by two | 16.666 ns | timed in func at every corner | lpsign2 |
+| hold at the fast and slow corners, 50 ps uncertainty | slack >= 0 | +0.054 ns (fast), +0.310 ns (slow) | lpsign2 |
+| scan shift mode, 25 MHz | slack >= 0 | setup +16.86 ns, hold +0.054 ns (fast) | lpsign2 |
+| port budgets (3.3, 4.2, 3.75 and 8.3 ns) | from the mean clock arrival, skew at most 0.5 ns | port skew 0.087 ns (func) | lpsign2 |
+| function | release 1.2's at every port | every output equal in every cycle of all 11 bench runs | `make lp-unit` |
+| sustained rate | at most 320 lane cycles a point | 155.97 cycles at 2 lanes, 311.94 lane cycles | lpsign2, bench `workload` |
+| elevation lookup latency | at most 9 cycles | 9 cycles | `make lp-unit` |
+| coefficient reads a job | (plan: half of release 1.2's 80) | 20 of each macro, 40 | `make lp-unit` |
+| registers behind a clock gate | (plan: about 91%) | 4,863 of 5,508 (88%), clocked in 19.6% of the cycles on average | lpsign2, `scripts/power_breakdown.py` |
+| static IR drop, each rail | 3% | 0.255% (VSS) | lpsign2 |
+| DRC, LVS, antennas | no marker, no waiver | 0 markers, LVS clean | lpsign2 |
+| manufacturability rules | all six figures 0 | 0; nearest metal beside a trunk 0.55 um | `make VARIANT=lp check-rules` |
+| outline | release 1.1's, die at most 2,250,000 um2 | 1826.40 x 1220.94 um, 2,229,925 um2 | `make VARIANT=lp check` |
+| utilization | release 1.1's 53.8% placed (plan) | 53.0% placed | `make VARIANT=lp check` |
+| keep-out and pin sides | as release 1.1 | empty; pins at 1.1's places | `make VARIANT=lp check` |
+| scan | eight chains | 8 chains of 688 to 689 flops, shifted on the routed netlist | `make VARIANT=lp scan-sim-final` |
+| SRAM clock lead | about 0.6 ns | 0.681 to 0.715 ns | `make VARIANT=lp macro-clock` |
+| cells | at most 64,000 | 43,334 at synthesis, 49,098 placed (release 1.2: 45,281 and 51,063) | lpsign2 |
+| hand-off views | within 20 ps of the block, both modes | 2.7 ps worst | `make VARIANT=lp check-model` |
+| hand-off GDS | rebuilds to the same bytes | sha256 `59ba2ef7...` | [runs/lp_signoff.rst](runs/lp_signoff.rst) |
+
+Signed off at 16.58 mW: run `lpsign2` gave SIGNOFF PASS (30 passed) and the release run
+`lprel2` (`--release` on commit `f1d9e0e`) gave SIGNOFF PASS (32 passed, the eleven release faults planted in the version's build and caught, record
+matched). `make VARIANT=lp own-checks` passes 16 of 16,
+including the version's unit tests with eleven failing cases (every output equal to release 1.2's in every
+cycle of all eleven bench runs, 20 reads of each coefficient macro a job, each added gate open exactly as often
+as its group loads, the lookup at 9 cycles, the probes at 8.333 ns and the evaluator proofs with the define),
+and the placed netlist is equivalent to the version's RTL (`make VARIANT=lp equiv`). The six survivors of
+sign-off's mutant draw are the kinds of releases 1.1 and 1.2; four are caught by the version's probes and gate
+counts on copies of its sources, mutant 10 is proved equivalent and mutant 99 rests on the map-queue probe, as
+in 1.1 ([runs/lp_signoff.rst](runs/lp_signoff.rst)). `make signoff` on a fresh clone of `eef6e9d` with an empty
+build folder built all five levels to the GDS sums of their manifests (`81664b5d...`, `ec7cff35...`,
+`60999293...`, `07a17761...`, `59ba2ef7...`) and gave SIGNOFF PASS for each, with all own checks passing
+(120 minutes); the later commits change no layout input. A first release run, `lprel1`, failed three of its
+faults because the version's configuration named fast-corner views that do not exist (fixed in `f1d9e0e`).
+CI (`.ci/run`, empty HOME, fresh clone) passed 25 of 25 steps on `f3718ad` in 8.4 minutes. Open on the version: the global route's last iterations leave 1 track over on one gcell edge,
+against the flow's rule of none, while the router's final table shows none, and the version went to
+detailed routing with it ([runs/lp_layouts.rst](runs/lp_layouts.rst)); 88% of the registers are gated
+against the plan's 91%, because the point context's queues and the tile select registers take wider enables;
+the probes and the port comparison run on the RTL only, with the netlists covered by equivalence and
+sign-off's gate-level bench; CI runs the version's bench, placement, floorplan check and early sign-off, not
+its unit tests (they run the bench twice over) or its routing. No limit of the version was found to misstate
+the requirements.
 
 ## Release 1.4: the 150 MHz grade
 
@@ -161,12 +240,19 @@ steps on `2b41da8` in 9.5 minutes and again on `2d716f6` in 7 minutes. Open on t
 global route ends with 4 tracks over in the pair channels, which the detailed router
 clears, so it went to detailed routing against the flow's rule (two changes judged at
 global route did not clear it, [runs/fast_layouts.rst](runs/fast_layouts.rst)); the
-setup margin is 0.10 ns, and by our own timing the lookup's vertical step keeps only
-0.014 ns because part of it was placed in a pair channel; the four mutants of release
+setup margin is 0.10 ns; the four mutants of release
 1.1 survive the grade's draw as well, with the same proofs and probes run on the
-grade; the drop fell to 0.414% against the plan's 0.65%, which we did not trace; CI
+grade; CI
 runs the grade's bench, unit tests, placement, floorplan check and early sign-off, not
-its routing.
+its routing. Our own timing had read the lookup's vertical step at +0.014 ns and the
+plan had expected a drop of 0.65%. Timed again with sign-off's extraction
+(`PATHS_SPEF`), the vertical step reads +0.101 ns as in sign-off, the difference being
+the router's extraction of coupling capacitance, and the drop of 0.414% is that of one
+ground rail between pairs 1 and 2 fed through a single via stack, whose clock buffers
+are smaller in the grade ([runs/fast_signoff.rst](runs/fast_signoff.rst)). The plan's
+class figures now say that they come from the router's extraction. The vertical step
+was not timed at global route, so the plan's rule for classes under +0.1 ns there was
+not applied, and it stays open.
 
 ## Release 1.3: the compact derivative
 
@@ -307,7 +393,8 @@ scan description, built by `make handoff`. The text views are kept under `handof
 sign-off checks that each equals the one rebuilt from the checkout, and
 `handoff/MANIFEST` gives the sha256 of every view. The views of ECO 1 are under
 `handoff/eco1`, those of the compact derivative under `handoff/compact` and those of
-the fast grade under `handoff/fast`, each with its MANIFEST. How to integrate the block is in
+the fast grade under `handoff/fast` and those of the low-power version under `handoff/lp`,
+each with its MANIFEST. How to integrate the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Building
@@ -331,7 +418,9 @@ installed sign-off command
 | `make VARIANT=compact place`, `finish gds`, `handoff`, `handoff-update` | the compact derivative's flow and views, in `build/rawang_rpc_compact` and `handoff/compact` |
 | `make VARIANT=compact global-route` | the derivative's global route alone on its clock-tree database, to judge a floorplan |
 | `make VARIANT=fast place`, `finish gds`, `handoff`, `handoff-update`, `own-checks` | the fast grade's flow, views and own checks, in `build/rawang_rpc_fast` and `handoff/fast` |
-| `make signoff` | release 1.1's sign-off and own checks, ECO 1 with its checks and sign-off, then the compact derivative's and the fast grade's sign-off and own checks |
+| `make VARIANT=lp place`, `finish gds`, `handoff`, `handoff-update`, `own-checks` | the low-power version's flow, views and own checks, in `build/rawang_rpc_lp` and `handoff/lp` |
+| `make VARIANT=lp trial-power` | power of the clock-tree database in the workload before routing, for trials (never a sign-off figure) |
+| `make signoff` | release 1.1's sign-off and own checks, ECO 1 with its checks and sign-off, then the compact derivative's, the fast grade's and the low-power version's sign-off and own checks |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls. Results go to `build/`, which
