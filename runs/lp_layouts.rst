@@ -101,5 +101,7 @@ faults::
     route: 0 violations after detailed routing
     route: detailed route: slow setup 1.083 (0.000) hold 0.300 (0.000); fast setup 3.349 (0.000) hold 0.085 ...
 
+Sign-off found no violation on the routed layout, so no ECO stage ran on it.
+
 This layout, lp3, is the version's sign-off layout. Its hand-off views are under
 ``handoff/lp``, and its sign-off runs are in :doc:`lp_signoff`.
