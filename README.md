@@ -175,7 +175,8 @@ detailed routing with it ([runs/lp_layouts.rst](runs/lp_layouts.rst)); 88% of th
 against the plan's 91%, because the point context's queues and the tile select registers take wider enables;
 the probes and the port comparison run on the RTL only, with the netlists covered by equivalence and
 sign-off's gate-level bench; CI runs the version's bench, placement, floorplan check and early sign-off, not
-its unit tests (they run the bench twice over) or its routing. No limit of the version was found to misstate
+its unit tests (they run the bench twice over) or its routing; the configuration slave's share of the clock
+tree rose from 0.06 to 0.19 mW in the new tree, which we did not trace. No limit of the version was found to misstate
 the requirements.
 
 ## Release 1.4: the 150 MHz grade
