@@ -80,7 +80,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 export TMPDIR := /tmp
 
-.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock macro-clock-case handoff picture congestion-picture feed-points handoff-update
+.PHONY: all synth synth-timing floorplan place cts route finish check scan-sim scan-sim-final unit own-checks reset-xcheck equiv signoff-function signoff-early signoff-ci ci signoff clean FORCE gds check-rules check-rules-case macro-clock macro-clock-case handoff picture congestion-picture feed-points handoff-update clock-tree-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -438,6 +438,14 @@ macro-clock: $(D)/finish.odb
 	@FLOW_IN=$< FLOW_SDC=$(SDC) MACRO_CLOCK_LEAD="$(MACRO_CLOCK_LEAD)" $(PNR) scripts/macro_clock_arrival.tcl > $(D)/logs/macro_clock.log 2>&1 \
 	    || { sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log | tail -20; exit 1; }
 	@sed -n '/^macro clock pin/,$$p' $(D)/logs/macro_clock.log
+
+# one clock's tree in the routed database: cells by level, routed wire and the spread of its sinks
+TREE_CLOCK ?= cfg_clk
+clock-tree-report: $(D)/finish.odb
+	@mkdir -p $(D)/logs
+	@FLOW_IN=$< TREE_CLOCK=$(TREE_CLOCK) $(PNR) scripts/clock_tree_report.tcl > $(D)/logs/clock_tree_$(TREE_CLOCK).log 2>&1 \
+	    || { tail -20 $(D)/logs/clock_tree_$(TREE_CLOCK).log; exit 1; }
+	@grep '^clock_tree_report:' $(D)/logs/clock_tree_$(TREE_CLOCK).log
 
 # the same layout against a lead 0.5 ns above the plan's, which the check must refuse
 macro-clock-case: $(D)/finish.odb

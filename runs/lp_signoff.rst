@@ -83,9 +83,69 @@ all                         33.71      16.58
 ==========================  =========  ========  ==============================================
 
 The configuration slave and the sequencer rose a little. The slave's registers are
-unchanged, and its share of the clock tree went from 0.06 to 0.19 mW. The tree builder
-made the ``cfg_clk`` tree anew for this placement, and we did not trace why it costs more. The sequencer now
-counts the 42 held denominator registers.
+unchanged, and its share of the clock tree went from 0.06 to 0.19 mW, which the next
+section traces. The sequencer now counts the 42 held denominator registers.
+
+The ``cfg_clk`` tree
+--------------------
+
+The slave's clock-tree share is the ``cfg_clk`` tree, which clocks only the slave's 93
+registers and the two registers of the configuration reset synchronizer. The table
+compares the tree of release 1.1 (which ECO 1 froze, so eco1 measured the same tree) with
+that of lp3. Structure and wire are from ``make clock-tree-report`` and ``make VARIANT=lp
+clock-tree-report`` on the two routed databases (GDS ``81664b5d...`` and
+``59ba2ef7...``, no layout rebuilt), slew and latency from the tree builder's lines in
+each clock-tree stage log, and power from sign-off's ``power/instances.tsv`` of eco1 and
+lpsign2, summed over the tree's cells.
+
+=======================================  ============================  ============================
+figure                                   release 1.1 (eco1)            lp3 (lpsign2)
+=======================================  ============================  ============================
+sinks                                    95                            95
+spread of the sinks, x                   1316 to 1525 um (209 um)      1170 to 1505 um (335 um)
+balance buffers at the root              9 ``buf_2``                   8 ``buf_2``
+levels that the tree builder made        1, twelve leaves on the port  3 (2, 2 and 12 buffers)
+buffers above the leaves                 2 ``buf_8`` (the flow's       3 ``buf_16``, 1 ``buf_8``
+                                         split of the port's net)
+leaf buffers, 7 or 8 registers each      12 ``buf_4``                  12 ``buf_16``
+largest slew at a register (builder)     85.4 ps                       39.7 ps
+latency of the built tree (builder)      341 to 346 ps                 432 to 436 ps
+routed wire, above the leaves            821 um                        1048 um
+routed wire, leaf nets                   990 um                        1150 um
+power, leaf buffers                      0.062 mW                      0.141 mW
+power, buffers above the leaves          0.016 mW                      0.058 mW
+power, balance buffers                   0.018 mW                      0.016 mW
+=======================================  ============================  ============================
+
+Two things changed. The slave's 32 read-data registers sit 212 um further west in lp3
+(mean x 1450 um before, 1238 um now), next to the configuration registers whose read
+multiplexer feeds them, and those moved 230 um west as a group (mean x 1348 um before,
+1118 um now). The version's placement holds gated clock pins out of global placement and
+differs throughout, and we did not separate that setting's part from the rest. With
+the wider spread the builder made two levels above the leaves instead of hanging them
+all on the port. That accounts for the extra level and 390 um of wire, but not for the
+leaf size. Each leaf still drives 7 or 8 registers over a box of 48 to 71 um (one of 143 um),
+as in release 1.1 (50 to 74 um), whose ``buf_4`` leaves did it at 85.4 ps, near the builder's own aim of
+83.6 ps. In lp3 every buffer of the tree is a ``buf_16`` or ``buf_8`` and the registers
+see 39.7 ps. The other levels show the same pattern (``make VARIANT=compact
+clock-tree-report`` and ``make VARIANT=fast clock-tree-report``): ``cfg_clk`` leaves
+are ``buf_8`` in the compact derivative and ``buf_16`` in the fast grade, both with two
+``buf_16`` above them, and ``buf_4`` only in release 1.1, whose leaves hang on the port.
+
+The oversized leaves cost 0.08 mW and the new levels 0.04 mW, about 0.7% of the
+version's power, because ``cfg_clk`` is free-running and its tree switches in every
+cycle. This points to a gap in the flow, not in the design. The clock-tree stage takes
+the builder's cell sizes as they come, with no bound on the tree's cells and no step
+that downsizes a tree buffer whose slew lies far inside the aim. The ``clk`` tree of
+lp3 has 44 ``buf_16`` leaves (0.64 mW in lpsign2) against 15 in release 1.1, and we did
+not check those leaf by leaf. The item stays open, since a fix changes the clock-tree
+stage and therefore the layout.
+
+Part of the rise in the breakdown is bookkeeping. ``scripts/power_breakdown.py`` takes
+a cell as clock tree by its name, so the flow's own clock buffers (the ``cfg_clk``
+split and balance buffers and the SRAM root and delay buffers) go to logic. In eco1
+they take 0.055 mW, 0.016 mW of which is the two split buffers of the ``cfg_clk`` tree.
+In lpsign2 they take 0.030 mW. The generated tables stay as the script writes them.
 
 Hold by class of path
 ---------------------
@@ -188,6 +248,11 @@ Not run or open
   (:doc:`lp_layouts`).
 - The probes and the port comparison run on the RTL, not on netlists. The netlists are
   covered by equivalence and by sign-off's gate-level run of the bench.
+- The ``cfg_clk`` tree of lp3 has ``buf_16`` leaves where ``buf_4`` would meet the
+  builder's slew aim (about 0.08 mW), and the clock-tree stage has no step that
+  downsizes such buffers. The ``clk`` tree's 44 ``buf_16`` leaves were not examined.
+- ``scripts/power_breakdown.py`` counts the flow's split, balance and SRAM clock
+  buffers as logic (0.055 mW in eco1, 0.030 mW in lpsign2).
 - The point context's two queues take a wider enable than their load condition,
   because their exact enable depends on registers without reset (DR-40), and the tile
   memory's select registers have two small gates of their own. Registers behind gates
