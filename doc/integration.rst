@@ -304,8 +304,9 @@ layers, the reserved tracks, the TopMetal1 straps and the feed points of
   faster clock. The functional SDC of the hand-off has the grade's periods, and the
   reset ports' bound is 3.3 ns, half a core period.
 - A point reaches its context two cycles later than in release 1.2, so each result
-  leaves the result port two cycles later. The rate is unchanged in cycles (one point
-  per 160 cycles of ``clk`` at two lanes, about 1.07 us at 150 MHz), results keep the
+  leaves the result port two cycles later. The rate is unchanged in cycles (at most
+  160 cycles of ``clk`` a point at two lanes, about 1.07 us at 150 MHz, and 155.97 in
+  the workload of run fsign2), results keep the
   order of their points, and the point port still holds at most four points.
 - Inside the block the registers are clocked about 0.3 ns later than in release 1.2,
   because the SRAM clocks lead them by a nanosecond. The Liberty views carry this in
@@ -325,7 +326,7 @@ straps and the feed points are those of release 1.2. For the chip:
 
 - Every output port is cycle for cycle that of release 1.2, so nothing changes in latency, rate or order. A unit
   test compares all outputs of both in every cycle of every testbench run.
-- The sustained workload takes 16.6 mW at the typical corner (run lpsign1), against 33.7 mW for release 1.2.
+- The sustained workload takes 16.58 mW at the typical corner (run lpsign2), against 33.7 mW for release 1.2.
   The chip's power and drop budgets for the block can be cut by half. The drop inside the block falls with it.
 - About 88% of the registers sit behind 55 clock gates, each opened by ``scan_mode`` in the shift mode, so the
   scan ports, protocol and shift timing are those of release 1.2. The chains are stitched from the version's

@@ -15,8 +15,8 @@ bits.
 
 The block is one flat level, ``rawang_rpc``, on IHP SG13G2. It runs at 120 MHz in
 the slow corner (1.08 V, 125 C) and holds ten SRAM macros and 45,100 standard cells
-at two lanes, as measured at the first synthesis (about 49,400 at four). The
-requirements estimated about 32,000. Ports, registers and ordering rules are in :doc:`interface`, the chip-level
+at two lanes after the flow's synthesis. The trial synthesis gave 45,233 at two lanes
+and 49,380 at four, and the requirements estimated about 32,000. Ports, registers and ordering rules are in :doc:`interface`, the chip-level
 requirements in :doc:`integration`.
 
 Units
@@ -48,9 +48,9 @@ sram_64x64             wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
 
 ``LANES`` is a parameter of ``rawang_pkg`` and is 2 or 4. Three lanes is not
 supported, because four polynomials do not share out over three lanes without an idle
-slot. The value was chosen at the first synthesis as the one whose cell count lies
-nearest the requirements' estimate of 32,000. Two lanes gave 45,100 cells and four
-about 49,400, so the block is built with two (the trial synthesis record in runs).
+slot. The value was chosen at the trial synthesis as the one whose cell count lies
+nearest the requirements' estimate of 32,000. Two lanes gave 45,233 cells and four
+49,380, so the block is built with two (the trial synthesis record in runs).
 
 Number formats
 --------------
@@ -412,7 +412,8 @@ The fast grade of release 1.4 runs release 1.2's function at 150 MHz on the 1.1
 outline, with two pipeline changes that the define ``RAWANG_FAST`` selects; its plan
 is :doc:`fast`. The low-power version of release 1.5 runs the same function at 120 MHz
 on the 1.1 outline in at most 28.0 mW, with clock gates and coefficient reads that the
-define ``RAWANG_LP`` selects; its plan is :doc:`low_power`.
+define ``RAWANG_LP`` selects; its plan is :doc:`low_power`. Each release, with its sign-off
+runs, measured results and open points, is described in :doc:`releases`.
 
 The macros block Metal1 to Metal4 and have all pins on one long edge, so they are
 placed as facing pairs with an 80 um channel that holds the capture registers, the

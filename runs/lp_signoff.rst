@@ -40,7 +40,8 @@ hold, func, fast corner                +0.081 ns           +0.054 ns
 hold, func, slow corner                +0.306 ns           +0.310 ns
 setup, shift, slow corner              +18.62 ns           +16.86 ns
 hold, shift, fast corner               +0.050 ns           +0.054 ns
-port skew (func)                       0.176 ns            0.087 ns
+port skew, func (slow, clk)            0.128 ns            0.084 ns
+port skew, shift (slow, clk)           0.176 ns            0.087 ns
 clock skew, registers                  0.260 ns            0.202 ns
 cells at synthesis                     45,281              43,334
 cells placed (sign-off's count)        51,063              49,098

@@ -15,7 +15,8 @@ Everything, from a clean checkout of commit ``348f15b`` with an empty build fold
 hand-off view, then sign-off and the own checks. It ended with SIGNOFF PASS
 (31 passed, no ``--record``) and ``own checks: 18 passed, 0 failed``. On that layout
 ``signoff run --record`` (run ``full4``) wrote ``runs/signoff.csv``, and on commit
-``a489825``, which adds only that record, ``signoff run --release`` (run ``rel2``)
+``a489825``, which adds that record and a commit of documents (``f2acafb``, integration
+notes and specification) and no layout input, ``signoff run --release`` (run ``rel2``)
 passed::
 
     PASS  rebuilt      10 of 10 items passed, 2 s

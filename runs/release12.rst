@@ -37,8 +37,9 @@ the ECO's rows of ``runs/signoff.csv``::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS rawang_rpc_eco: 31 passed; not applicable: levels, faults, record
 
-On commit ``84f5250``, which adds that record and a probe in the patched unit tests
-(``make eco`` then rebuilt the copy, kept the layout and passed its 7 checks again),
+On commit ``84f5250``, which adds that record to ``04ca72f`` (whose probe in the patched
+unit tests catches mutant 110; ``make eco`` then rebuilt the copy, kept the layout and
+passed its 7 checks again),
 ``signoff run signoff/rawang_rpc_eco.toml --release`` (run ``rel3``) passed::
 
     PASS  rebuilt      10 of 10 items passed, 1 s
