@@ -83,6 +83,7 @@ module rawang_tb;
   int blocked_by_use;
   int pt_stall;
   int tl_stall;
+  longint result_cycles[$];
   bit rs_hold;
   logic [67:0] rs_held;
   longint first_result_cycle;
@@ -302,6 +303,7 @@ module rawang_tb;
       end
       if (rs_tvalid && rs_tready && rst_n) begin
         model.result_leave(rs_tdata, rs_tuser, cycle);
+        result_cycles.push_back(cycle);
         if (results_seen == 0)
           first_result_cycle = cycle;
         last_result_cycle = cycle;
@@ -903,12 +905,16 @@ module rawang_tb;
 
   // scenarios
 
+  // The rate is taken over 64 intervals of whole rotations in steady state: results 16 to 80 of 96
+  // back-to-back points, after the loop has filled and before it drains.
   task automatic run_workload();
     real interval;
+    int first;
+    first = result_cycles.size() + 16;
     start_scene(0, 0, 0);
-    queue_points(65, 0, 0, 0);
+    queue_points(96, 0, 0, 0);
     wait_drained();
-    interval = real'(last_result_cycle - first_result_cycle) / real'(results_seen - 1);
+    interval = real'(result_cycles[first + 64] - result_cycles[first]) / 64.0;
     $display("FIGURE point_interval %0.2f", interval);
     $display("FIGURE lanes %0d", LANES);
     read_register(12'h008);
