@@ -65,14 +65,22 @@ module coeff_memory (
   logic [63:0] longitude_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The port select drives the macros' enable, write enable and address, so it takes the core reset at a
+  // clock edge only. An asynchronous clear would move those pins at any moment and can write a wrong word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_busy <= 1'b0;
+    end else begin
+      port_busy <= coef_req;
+    end
+  end
+
   // configuration access pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_busy <= 1'b0;
       fetch_q <= 1'b0;
       coef_done <= 1'b0;
     end else begin
-      port_busy <= coef_req;
       fetch_q <= port_busy;
       coef_done <= fetch_q;
     end

@@ -1,9 +1,10 @@
 // Core end of the configuration handshake and the registers behind it. A request from
 // the slave is sampled through a two-stage synchronizer, performed once, and
 // acknowledged until the request falls. The link level rises once the core has left
-// reset and seen the request low, so a request raised before a core reset is never
-// performed after it. Mantissa accesses go to the evaluator's coefficient port, and all
-// other accesses complete in the decode cycle.
+// reset and seen the request low for eight cycles, which is longer than the slave's
+// view of the link can lag, so a request that the slave raised before it saw the link
+// fall is never performed after a core reset. Mantissa accesses go to the evaluator's
+// coefficient port, and all other accesses complete in the decode cycle.
 import rawang_pkg::*;
 
 module config_registers (
@@ -60,6 +61,7 @@ module config_registers (
   logic [31:0]  wdata;
   logic [3:0]   wstrb;
   logic         write;
+  logic [2:0]   quiet_count;
 
   logic         hit_ctrl;
   logic         hit_status;
@@ -81,11 +83,13 @@ module config_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_sync <= 2'b11;
+      quiet_count <= '0;
       access_link <= 1'b0;
     end else begin
       request_sync <= {request_sync[0], access_request};
-      if (!request_sync[1]) begin
-        access_link <= 1'b1;
+      if (!access_link) begin
+        quiet_count <= request_sync[1] ? 3'd0 : quiet_count + 3'd1;
+        access_link <= !request_sync[1] && (quiet_count == 3'd7);
       end
     end
   end

@@ -99,24 +99,34 @@ module evaluator (
   assign job_ready = !active_q || issue_last;
   assign job_start = job_valid && job_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The issue registers drive the coefficient macros' enable and address, so they take the core reset at a
+  // clock edge only, as the port select does.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       term_q <= '0;
       set_q <= 1'b0;
-      ctx_q <= '0;
-      drain_set_q <= 1'b0;
-      drain_ctx_q <= '0;
     end else begin
       if (job_start) begin
         active_q <= 1'b1;
         set_q <= job_set;
-        ctx_q <= job_ctx;
       end else if (issue_last) begin
         active_q <= 1'b0;
       end
       if (issue) begin
         term_q <= issue_end ? '0 : term_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_q <= '0;
+      drain_set_q <= 1'b0;
+      drain_ctx_q <= '0;
+    end else begin
+      if (job_start) begin
+        ctx_q <= job_ctx;
       end
       if (issue_last) begin
         drain_set_q <= set_q;
@@ -179,17 +189,22 @@ module evaluator (
     acc_t held_denominator_q;
 `endif
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The low-power version reads one macro a pass, so the pass is an issue register too.
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         pass_q <= 1'b0;
+      end else if (issue_end) begin
+        pass_q <= !pass_q;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         fetch_pass_q <= 1'b0;
         slot_pass_q <= 1'b0;
         product_pass_q <= 1'b0;
         sums_pass_q <= 1'b0;
       end else begin
-        if (issue_end) begin
-          pass_q <= !pass_q;
-        end
         fetch_pass_q <= pass_q;
         slot_pass_q <= fetch_pass_q;
         product_pass_q <= slot_pass_q;
