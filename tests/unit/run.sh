@@ -52,11 +52,44 @@ else
   status=1
 fi
 
+# accesses of every kind at every offset of a one-cycle core reset, in each define set
+for define in none RAWANG_FAST RAWANG_LP; do
+  defines=$(echo $define | sed 's/^none$//')
+  if sh tests/unit/config_reset.sh rtl $out/config_reset_$define $defines > $out/config_reset_$define.log 2>&1; then
+    tail -n 3 $out/config_reset_$define.log
+    echo "config reset ($define) passed"
+  else
+    grep "FAIL" $out/config_reset_$define.log | head -20
+    echo "config reset ($define) failed"
+    status=1
+  fi
+done
+
+# no register with an asynchronous clear on the coefficient macros' control pins
+if sh tests/unit/macro_reset.sh rtl $out/macro_reset > $out/macro_reset.log 2>&1; then
+  grep "PASS" $out/macro_reset.log
+  echo "macro reset passed"
+else
+  grep "FAIL" $out/macro_reset.log | head -20
+  echo "macro reset failed"
+  status=1
+fi
+
 # the faulty copies
 if [ "${1:-}" = cases ]; then
   for case in bench_probes_faults evaluator_proofs_faults; do
     if sh tests/cases/$case.sh $out/cases/$case > $out/$case.log 2>&1; then
       cat $out/$case.log
+      echo "$case passed"
+    else
+      cat $out/$case.log
+      echo "$case failed"
+      status=1
+    fi
+  done
+  for case in config_reset_early_link macro_reset_async_clear; do
+    if sh tests/cases/$case.sh rtl $out/cases/$case > $out/$case.log 2>&1; then
+      tail -n 1 $out/$case.log
       echo "$case passed"
     else
       cat $out/$case.log
