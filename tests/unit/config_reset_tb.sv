@@ -30,6 +30,10 @@ module config_reset_tb #(
   localparam logic [31:0] LINE_OFF_OLD = 32'h0005_5555;
   localparam logic [31:0] LINE_OFF_NEW = 32'h0010_0001;
   localparam logic [31:0] HGT_OFF_OLD = 32'h0000_1234;
+  localparam logic [31:0] HGT_OFF_NEW = 32'h0000_4321;
+  localparam int LONG_RESET = 20;
+  localparam int PULSE_AFTER = 6;
+  localparam int PRESENT_AFTER = 8;
 
   typedef enum int {
     CTRL_WRITE,
@@ -93,6 +97,7 @@ module config_reset_tb #(
   byte outcomes [KINDS][2][OFFSETS];
   int okay_count [KINDS];
   int error_count [KINDS];
+  string return_lines [$];
 
   // clocks
 
@@ -503,6 +508,90 @@ module config_reset_tb #(
     check_value("CTRL after the tile", ctrl_again, ctrl, ctrl);
   endtask
 
+  // return of accesses after a core reset
+
+  // Counted in clk edges after rst_n rises: the core's reset synchronizer takes two, the request synchronizer two
+  // more, and link rises at edge 12 after the request has been seen low for eight cycles. The slave's first link
+  // stage takes it at the next cfg_clk edge, which is at edge 12 when cfg_clk rises there and at edge 13 otherwise.
+  // The second stage follows two edges later and READY two after that, so the write is taken at edge 16 or 17.
+  // Edge 12 holds in RTL only, where link changes before the delayed cfg_clk edge. On a netlist the register's
+  // clock-to-output against the lag of cfg_clk decides, and that case may take one edge more.
+  function automatic int return_edge(longint rise_cycle);
+    return (rise_cycle + 12) % 2 == 1 ? 16 : 17;
+  endfunction
+
+  // A write is presented once READY must be low and waits through the reset, a 20-cycle one or a one-cycle one
+  // that comes while link is still down after a 20-cycle one. The phase is the parity of the cycle in which rst_n
+  // rises.
+  task automatic run_return_trial(bit pulse, int phase);
+    logic [1:0] response;
+    logic [31:0] rdata;
+    realtime handshake;
+    realtime finish;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint ready_cycle;
+    int expected;
+    logic [31:0] value;
+
+    if (pulse)
+      trial_name = $sformatf("write through a one-cycle reset, phase %0d", phase);
+    else
+      trial_name = $sformatf("write through a %0d-cycle reset, phase %0d", LONG_RESET, phase);
+    run_reported = 0;
+    write_register(STATUS, 32'h1);
+
+    fall_cycle = cycle + 4;
+    rise_cycle = fall_cycle + LONG_RESET + (pulse ? PULSE_AFTER + 1 : 0);
+    if (rise_cycle % 2 != phase) begin
+      fall_cycle++;
+      rise_cycle++;
+    end
+    ready_cycle = -1;
+    fork
+      begin
+        wait_negedge(fall_cycle);
+        rst_n = 0;
+        run_model = 0;
+        wait_negedge(fall_cycle + LONG_RESET);
+        rst_n = 1;
+        if (pulse) begin
+          wait_negedge(fall_cycle + LONG_RESET + PULSE_AFTER);
+          rst_n = 0;
+          @(negedge clk);
+          rst_n = 1;
+        end
+      end
+      begin
+        wait_negedge(fall_cycle + PRESENT_AFTER);
+        access(1, HGT_OFF_1, HGT_OFF_NEW, response, rdata, handshake, finish);
+      end
+      begin
+        wait_negedge(fall_cycle + PRESENT_AFTER);
+        while (cfg_awready !== 1'b1 && cycle < rise_cycle + ACCESS_LIMIT)
+          @(negedge clk);
+        if (cfg_awready === 1'b1)
+          ready_cycle = cycle;
+      end
+    join
+
+    // AWREADY rises CFG_DELAY after the clk edge, so the negedge that sees it has that edge's count
+    expected = return_edge(rise_cycle);
+    if (ready_cycle < 0)
+      fail("AWREADY did not rise");
+    else if (ready_cycle <= rise_cycle)
+      fail($sformatf("AWREADY rose %0d clk edges before rst_n rose", rise_cycle - ready_cycle));
+    else if (ready_cycle - rise_cycle != expected)
+      fail($sformatf("AWREADY at clk edge %0d after rst_n rose, expected %0d", ready_cycle - rise_cycle, expected));
+    return_lines.push_back($sformatf("%s: AWREADY at clk edge %0d after rst_n rose, expected %0d", trial_name,
+                                     ready_cycle < 0 ? -1 : ready_cycle - rise_cycle, expected));
+
+    if (response !== OKAY)
+      fail($sformatf("the waiting write ended %s", response_name(response)));
+    read_register(HGT_OFF_1, value);
+    check_value("HGT_OFF", value, HGT_OFF_NEW, HGT_OFF_NEW);
+  endtask
+
   // trials
 
   initial begin
@@ -522,6 +611,11 @@ module config_reset_tb #(
       for (int phase = 0; phase < 2; phase++)
         for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
           run_trial(kind_t'(kind), phase, offset, serial++);
+    for (int pulse = 0; pulse < 2; pulse++)
+      for (int phase = 0; phase < 2; phase++) begin
+        run_return_trial(pulse, phase);
+        serial++;
+      end
 
     trial_name = "end of run";
     check_all_mantissas();
@@ -550,6 +644,8 @@ module config_reset_tb #(
       fail("the offsets do not reach OKAY on both sides of the reset");
     end
 
+    foreach (return_lines[index])
+      $display("%s", return_lines[index]);
     $display("%0d trials, %0d failures", serial, failures);
     if (failures == 0)
       $display("CONFIG RESET PASS");

@@ -87,7 +87,7 @@ if [ "${1:-}" = cases ]; then
       status=1
     fi
   done
-  for case in config_reset_early_link macro_reset_async_clear; do
+  for case in config_reset_early_link config_reset_short_hold gate_probes_open_gate macro_reset_async_clear; do
     if sh tests/cases/$case.sh rtl $out/cases/$case > $out/$case.log 2>&1; then
       tail -n 1 $out/$case.log
       echo "$case passed"
