@@ -149,6 +149,112 @@ proc trunk_neighbours {} {
     return $found
 }
 
+# Fixed metal beside the clock trunks
+# The router holds a trunk's double spacing to routed nets only, so a trunk can run past an SRAM's pin or
+# obstruction, or a supply wire outside the trunk guides, at the layer's own spacing. Such a trunk net is
+# routed again while every fixed shape that it passed is grown by one spacing, up to three rounds.
+proc fixed_shapes_beside_trunks {} {
+    global trunk_rule trunk_layers trunk_spacing_factor
+    set block [ord::get_db_block]
+    set bucket [expr {round(10.0 * [$block getDefUnits])}]
+    set buckets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
+        foreach shape [net_shapes $net $trunk_layers] {
+            lassign $shape layer x0 y0 x1 y1
+            for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                    dict lappend buckets "$layer $bx $by" [concat [list $net] $shape]
+                }
+            }
+        }
+    }
+
+    # SRAM pins and obstructions, and supply wires
+    set fixed {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set transform [$inst getTransform]
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni $trunk_layers} continue
+            set rect [$box getBox]
+            $transform apply $rect
+            lappend fixed [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni $trunk_layers} continue
+                lappend fixed [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set found {}
+    foreach shape $fixed {
+        lassign $shape layer x0 y0 x1 y1
+        set reach [expr {$trunk_spacing_factor * [$layer getSpacing]}]
+        set seen {}
+        for {set bx [expr {($x0 - $reach) / $bucket}]} {$bx <= ($x1 + $reach) / $bucket} {incr bx} {
+            for {set by [expr {($y0 - $reach) / $bucket}]} {$by <= ($y1 + $reach) / $bucket} {incr by} {
+                if {![dict exists $buckets "[$layer getName] $bx $by"]} continue
+                foreach trunk [dict get $buckets "[$layer getName] $bx $by"] {
+                    lassign $trunk net - tx0 ty0 tx1 ty1
+                    set gap_x [expr {max($x0 - $tx1, $tx0 - $x1)}]
+                    set gap_y [expr {max($y0 - $ty1, $ty0 - $y1)}]
+                    if {$gap_x > 0 && $gap_y > 0} continue
+                    if {max($gap_x, $gap_y, 0) < $reach && ![dict exists $seen $net]} {
+                        dict set seen $net 1
+                        lappend found [list $net $layer $x0 $y0 $x1 $y1]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set crowded [fixed_shapes_beside_trunks]
+    set trunk_nets [lsort -unique [lmap item $crowded { lindex $item 0 }]]
+    puts "repair: round $round, [llength $crowded] fixed shapes beside [llength $trunk_nets] trunk nets"
+    if {[llength $crowded] == 0} break
+    set grown {}
+    foreach item [lsort -unique $crowded] {
+        lassign $item net layer x0 y0 x1 y1
+        set space [$layer getSpacing]
+        lappend grown [odb::dbObstruction_create $block $layer [expr {$x0 - $space}] [expr {$y0 - $space}] \
+            [expr {$x1 + $space}] [expr {$y1 + $space}]]
+    }
+    global_route -start_incremental
+    foreach net $trunk_nets {
+        puts "repair: trunk net [$net getName] routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set trunk_keepouts [block_supply_beside_trunks]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/drc.rpt -verbose 1
+    puts "repair: [llength $grown] fixed shapes grown, [drt::detailed_route_num_drvs] violations after routing the trunks again"
+    foreach obstruction [concat $trunk_keepouts $grown] {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # Trunk wire below the trunk layers, away from the pins that it serves
 # Where the Metal4 track above a trunk buffer's input is reserved or held by the trunk's spacing, the
 # router can come down some sites away and run on Metal3 to the pin, further than the rules allow for
