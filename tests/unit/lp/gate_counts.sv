@@ -121,10 +121,15 @@ module gate_counts;
     add("u_point_context.u_map_gate", point_taken);
 
     // coefficient memory: capture after each macro enable, access registers on a request, held denominator a job
+    // The macro controls take the core reset at a clock edge, but the capture enables are cleared at once, so an
+    // enable in a cycle that the core reset meets is never captured.
     for (int macro = 0; macro < 2; macro++)
-      add($sformatf("u_evaluator.u_coeff_memory.g_capture_gate[%0d].u_capture_gate", macro), macro_enable[macro]);
+      add($sformatf("u_evaluator.u_coeff_memory.g_capture_gate[%0d].u_capture_gate", macro),
+          macro_enable[macro] && rawang_tb.dut.u_evaluator.u_coeff_memory.rst_n === 1'b1);
     macro_enable = {rawang_tb.dut.u_evaluator.u_coeff_memory.u_coef_1.enable,
                     rawang_tb.dut.u_evaluator.u_coeff_memory.u_coef_0.enable};
+    if (rawang_tb.dut.u_evaluator.u_coeff_memory.rst_n !== 1'b1)
+      macro_enable = 2'b00;
     add("u_evaluator.u_coeff_memory.u_access_gate", rawang_tb.dut.u_evaluator.u_coeff_memory.coef_req);
     add("u_evaluator.g_two_lanes.u_held_gate", job);
   end
