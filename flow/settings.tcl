@@ -25,7 +25,8 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set core_utilization 0.52
 set outline_aspect 1.5
 set outline_area {}
-set die_size {}
+# The die is the one that 52% gave release 1.1's first cells, and it stays fixed for chip integration.
+set die_size {1826.40 1220.94}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set keepout_width_fraction 0.15

@@ -2,6 +2,7 @@
 
 # floorplan: outline
 set outline_area 1900000.0
+set die_size {}
 # utilization that the outline gives, for the floorplan check
 set core_utilization 0.68
 
