@@ -12,6 +12,119 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_stage_timing repair "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
 
+# shapes of a net's wire, and trunk wire below the trunk layers away from the pins that it serves
+proc net_shapes {net layers} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING" || [$layer getName] ni $layers} continue
+                lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } elseif {[[$shape getTechLayer] getName] in $layers} {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+proc low_trunk_loads {reach} {
+    global trunk_rule
+    set block [ord::get_db_block]
+    set loads {}
+    set ::low_trunk_nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
+        set pins [lmap iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            list $iterm [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list port [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach shape [net_shapes $net {Metal1 Metal2 Metal3}] {
+            lassign $shape layer x0 y0 x1 y1
+            set nearest {}
+            set distance {}
+            set access 0
+            foreach pin $pins {
+                lassign $pin iterm px0 py0 px1 py1
+                if {$x0 >= $px0 - $reach && $x1 <= $px1 + $reach && $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
+                    set access 1
+                    break
+                }
+                if {$iterm eq "port" || ![$iterm isInputSignal]} continue
+                set gap [expr {max($px0 - $x1, $x0 - $px1, 0) + max($py0 - $y1, $y0 - $py1, 0)}]
+                if {$distance eq "" || $gap < $distance} {
+                    set distance $gap
+                    set nearest [$iterm getInst]
+                }
+            }
+            if {!$access && $net ni $::low_trunk_nets} { lappend ::low_trunk_nets $net }
+            if {!$access && $nearest ne "" && $nearest ni $loads} { lappend loads $nearest }
+        }
+    }
+    return $loads
+}
+
+set access_reach [expr {round($reserved_period * $track_pitch_x * [$block getDefUnits])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Trunk nets below the trunk layers
+# Where the rule's double spacing leaves the router no way on Metal4 and Metal5, it can route a whole trunk net
+# on Metal2 and Metal3, and moving its buffers does not change that. Such a net is routed again without the rule,
+# held to the trunk layers as the clock tree stage holds it, and then takes the rule back. The trunk signal
+# rounds at the end move the metal beside it out to twice the spacing.
+proc route_trunks_on_layers {} {
+    global block reports bottom_layer top_layer trunk_rule trunk_layers access_reach
+    low_trunk_loads $access_reach
+    set off_layer $::low_trunk_nets
+    puts "repair: [llength $off_layer] trunk nets below [lindex $trunk_layers 0]"
+    if {[llength $off_layer] > 0} {
+        set rule [$block findNonDefaultRule $trunk_rule]
+        foreach net $off_layer {
+            puts "repair: trunk net [$net getName] routed again without the rule"
+            set_net_routing -layers [join $trunk_layers -] [get_nets [$net getName]]
+            $net setNonDefaultRule NULL
+        }
+        global_route -start_incremental
+        foreach net $off_layer {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        set trunk_keepouts [block_supply_beside_trunks]
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $reports/drc.rpt -verbose 1
+        puts "repair: [drt::detailed_route_num_drvs] violations after routing the trunk nets again"
+        foreach obstruction $trunk_keepouts {
+            odb::dbObstruction_destroy $obstruction
+        }
+        foreach net $off_layer {
+            $net setNonDefaultRule $rule
+        }
+        low_trunk_loads $access_reach
+        puts "repair: [llength $::low_trunk_nets] trunk nets below [lindex $trunk_layers 0] after routing them again"
+    }
+    return [llength $off_layer]
+}
+route_trunks_on_layers
+
 # pins of every net before the repair
 proc net_pins {net} {
     set pins {}
@@ -75,30 +188,6 @@ puts "repair: [check_wiring] wiring faults"
 # its patches and via pads, nearer a trunk wire than the trunk rule's spacing. Those nets are routed
 # again while strips one spacing wide, one spacing away from the trunk shape, block the layer around
 # the place, so that nothing else comes nearer than twice the spacing there. Up to three rounds.
-proc net_shapes {net layers} {
-    set shapes {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return {} }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            lassign [$shape getViaXY] x y
-            foreach box [$via getBoxes] {
-                set layer [$box getTechLayer]
-                if {[$layer getType] ne "ROUTING" || [$layer getName] ni $layers} continue
-                lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-        } elseif {[[$shape getTechLayer] getName] in $layers} {
-            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    return $shapes
-}
 
 proc trunk_neighbours {} {
     global trunk_rule trunk_layers trunk_spacing_factor
@@ -260,50 +349,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # router can come down some sites away and run on Metal3 to the pin, further than the rules allow for
 # pin access. That buffer moves two sites east, with every other cell held, and its nets are routed
 # again, up to three rounds.
-proc low_trunk_loads {reach} {
-    global trunk_rule
-    set block [ord::get_db_block]
-    set loads {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} continue
-        set pins [lmap iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            list $iterm [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }]
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    lappend pins [list port [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-        foreach shape [net_shapes $net {Metal1 Metal2 Metal3}] {
-            lassign $shape layer x0 y0 x1 y1
-            set nearest {}
-            set distance {}
-            set access 0
-            foreach pin $pins {
-                lassign $pin iterm px0 py0 px1 py1
-                if {$x0 >= $px0 - $reach && $x1 <= $px1 + $reach && $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
-                    set access 1
-                    break
-                }
-                if {$iterm eq "port" || ![$iterm isInputSignal]} continue
-                set gap [expr {max($px0 - $x1, $x0 - $px1, 0) + max($py0 - $y1, $y0 - $py1, 0)}]
-                if {$distance eq "" || $gap < $distance} {
-                    set distance $gap
-                    set nearest [$iterm getInst]
-                }
-            }
-            if {!$access && $nearest ne "" && $nearest ni $loads} { lappend loads $nearest }
-        }
-    }
-    return $loads
-}
 
-set access_reach [expr {round($reserved_period * $track_pitch_x * [$block getDefUnits])}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
 for {set round 1} {$round <= 3} {incr round} {
     set loads [low_trunk_loads $access_reach]
     puts "repair: round $round, [llength $loads] trunk buffers reached below [lindex $trunk_layers 0]"
@@ -345,46 +392,55 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 set strip_window [expr {round(2.0 * [$block getDefUnits])}]
-for {set round 1} {$round <= 3} {incr round} {
-    set neighbours [trunk_neighbours]
-    puts "repair: round $round, [llength $neighbours] nets with metal beside a trunk"
-    if {[llength $neighbours] == 0} break
-    set strips {}
-    foreach place $::trunk_crowding {
-        lassign $place layer_name tx0 ty0 tx1 ty1 nx0 ny0 nx1 ny1
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        set space [$layer getSpacing]
-        set wx0 [expr {$nx0 - $strip_window}]
-        set wy0 [expr {$ny0 - $strip_window}]
-        set wx1 [expr {$nx1 + $strip_window}]
-        set wy1 [expr {$ny1 + $strip_window}]
-        set outer [list [expr {$tx0 - 2 * $space}] [expr {$ty0 - 2 * $space}] [expr {$tx1 + 2 * $space}] [expr {$ty1 + 2 * $space}]]
-        lassign $outer ox0 oy0 ox1 oy1
-        foreach strip [list \
-            [list $ox0 $oy0 [expr {$tx0 - $space}] $oy1] [list [expr {$tx1 + $space}] $oy0 $ox1 $oy1] \
-            [list $ox0 $oy0 $ox1 [expr {$ty0 - $space}]] [list $ox0 [expr {$ty1 + $space}] $ox1 $oy1]] {
-            lassign $strip sx0 sy0 sx1 sy1
-            set sx0 [expr {max($sx0, $wx0)}]
-            set sy0 [expr {max($sy0, $wy0)}]
-            set sx1 [expr {min($sx1, $wx1)}]
-            set sy1 [expr {min($sy1, $wy1)}]
-            if {$sx1 <= $sx0 || $sy1 <= $sy0} continue
-            lappend strips [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+proc separate_trunk_neighbours {} {
+    global block reports bottom_layer top_layer strip_window
+    for {set round 1} {$round <= 3} {incr round} {
+        set neighbours [trunk_neighbours]
+        puts "repair: round $round, [llength $neighbours] nets with metal beside a trunk"
+        if {[llength $neighbours] == 0} break
+        set strips {}
+        foreach place $::trunk_crowding {
+            lassign $place layer_name tx0 ty0 tx1 ty1 nx0 ny0 nx1 ny1
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            set space [$layer getSpacing]
+            set wx0 [expr {$nx0 - $strip_window}]
+            set wy0 [expr {$ny0 - $strip_window}]
+            set wx1 [expr {$nx1 + $strip_window}]
+            set wy1 [expr {$ny1 + $strip_window}]
+            set outer [list [expr {$tx0 - 2 * $space}] [expr {$ty0 - 2 * $space}] [expr {$tx1 + 2 * $space}] [expr {$ty1 + 2 * $space}]]
+            lassign $outer ox0 oy0 ox1 oy1
+            foreach strip [list \
+                [list $ox0 $oy0 [expr {$tx0 - $space}] $oy1] [list [expr {$tx1 + $space}] $oy0 $ox1 $oy1] \
+                [list $ox0 $oy0 $ox1 [expr {$ty0 - $space}]] [list $ox0 [expr {$ty1 + $space}] $ox1 $oy1]] {
+                lassign $strip sx0 sy0 sx1 sy1
+                set sx0 [expr {max($sx0, $wx0)}]
+                set sy0 [expr {max($sy0, $wy0)}]
+                set sx1 [expr {min($sx1, $wx1)}]
+                set sy1 [expr {min($sy1, $wy1)}]
+                if {$sx1 <= $sx0 || $sy1 <= $sy0} continue
+                lappend strips [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+            }
+        }
+        global_route -start_incremental
+        foreach net $neighbours {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        set trunk_keepouts [block_supply_beside_trunks]
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $reports/drc.rpt -verbose 1
+        puts "repair: [llength $strips] strips, [drt::detailed_route_num_drvs] violations after routing the nets again"
+        foreach obstruction [concat $trunk_keepouts $strips] {
+            odb::dbObstruction_destroy $obstruction
         }
     }
-    global_route -start_incremental
-    foreach net $neighbours {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    set trunk_keepouts [block_supply_beside_trunks]
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $reports/drc.rpt -verbose 1
-    puts "repair: [llength $strips] strips, [drt::detailed_route_num_drvs] violations after routing the nets again"
-    foreach obstruction [concat $trunk_keepouts $strips] {
-        odb::dbObstruction_destroy $obstruction
-    }
+}
+separate_trunk_neighbours
+
+# Rerouted neighbours can push a trunk off its layers again, which the steps above then repeat once.
+if {[route_trunks_on_layers] > 0} {
+    separate_trunk_neighbours
 }
 check_antennas -report_file $reports/antenna.rpt
 puts "repair: [check_wiring] wiring faults after the trunk neighbours"
