@@ -66,8 +66,9 @@ LANES ?=
 
 FLOORPLAN_STAGES := floorplan pdn
 PLACE_STAGES := place
-# A derivative repairs slew and capacitance on the routed database before the finish.
-ROUTE_STAGES := cts route $(if $(VARIANT),repair) finish
+# Every level repairs slew, capacitance and the clock trunks' layers and spacing on the routed database before
+# the finish.
+ROUTE_STAGES := cts route repair finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_SCRIPTS := $(STAGES:%=flow/%.tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/eco.tcl flow/repair.tcl,$(sort $(wildcard flow/*.tcl)))
