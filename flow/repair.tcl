@@ -148,6 +148,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin -match_cell_footprint
+
+# Sign-off's maximum RC reads 12% more wire capacitance than this extraction, which cost the long read-mux
+# wires of the compact layout 0.6 ns. A level whose settings ask for it repairs setup to that margin here,
+# with the same footprints and without touching the clock tree.
+if {[info exists route_repair_setup_margin]} {
+    repair_timing -setup -setup_margin $route_repair_setup_margin -match_cell_footprint -skip_last_gasp
+}
 detailed_placement
 dict for {name status} $start_status {
     set inst [$block findInst $name]

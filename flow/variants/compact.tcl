@@ -26,3 +26,7 @@ set east_alley 19.2
 
 # placement
 set place_density 0.88
+
+# repair on the routed database
+# Sign-off timed the read path of the configuration registers 0.60 ns worse than this flow's extraction (c11).
+set route_repair_setup_margin 0.6
