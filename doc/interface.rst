@@ -50,10 +50,12 @@ Point stream
 CTRL.RUN is 1, a current tile exists, the current tile's header names the active set
 CTRL.SET, and the block has room for the point. A point accepted on the port takes the
 current tile's slot and the active set, and keeps both until its result enters the
-result FIFO. A point with ``pt_tlast`` high is the last point of the current tile.
-After its transfer the tile is no longer current. If a completed tile is pending it
-becomes current for the next point, and otherwise points wait until the next tile
-completes.
+result FIFO. A result enters the FIFO after its point's fourth job, and at the latest
+when it is transferred on the result port. A write, a read of USE or a tile load in
+between may find the point still using its set and slot, or not. A point with
+``pt_tlast`` high is the last point of the current tile. After its transfer the tile is
+no longer current. If a completed tile is pending it becomes current for the next point,
+and otherwise points wait until the next tile completes.
 
 Results leave in the order their points were accepted. A line or sample outside the
 image, or a ground position outside the tile, still gives a result, with its status
@@ -86,8 +88,9 @@ of a tile's last beat takes the tile that was current before it.
 A stream with ``tl_tlast`` on an earlier beat is discarded at that beat. A stream
 without ``tl_tlast`` on beat 2,050 is discarded, and the loader then takes and drops
 beats up to and including the next one with ``tl_tlast``. In both cases the slot is
-not switched, STATUS.TILE_ERROR is set, and the next stream is written to the same
-slot.
+not switched and the next stream is written to the same slot. STATUS.TILE_ERROR is set
+one ``clk`` cycle after the beat at which the stream is discarded (the early
+``tl_tlast``, or beat 2,050 without it), not when the drop ends.
 
 AXI4-Lite
 ---------
@@ -99,6 +102,12 @@ the READY signals while the core is in reset or the slave sees ``link`` low, and
 while it is in its own reset. The response is OKAY (0) or SLVERR (2); the write
 response comes after the core has performed the write, the read response carries the
 data. Address bits 1:0 are ignored.
+
+The slave passes an access to the core at the ``cfg_clk`` edge at which it raises
+READY, one cycle before the handshake. The core performs an access at the second
+``clk`` edge after its handshake (a mantissa access goes on through the coefficient
+port). A read returns the registers as they stand after the first ``clk`` edge after
+its address handshake.
 
 A write returns SLVERR and changes nothing when:
 
@@ -127,7 +136,13 @@ address         access  fields
 ==============  ======  =============================================================
 
 Writes to STATUS bits other than 0 and 1 are ignored. A write of STATUS returns OKAY.
-CURRENT_SLOT and CURRENT_SET describe the current tile only while TILE_CURRENT is 1.
+Only a write with WSTRB 4'b1111 does so, and any other strobe returns SLVERR and
+changes nothing, as for every register. A W1C of TILE_ERROR clears errors flagged
+before the edge at which it is performed, and an error flagged at that edge stays set.
+STATUS follows a ``pt_tlast`` transfer at its own edge, and a tile's last beat or a
+stream error one ``clk`` edge later. USE counts a point until its result enters the
+FIFO, as Point stream describes. CURRENT_SLOT and CURRENT_SET describe the current tile
+only while TILE_CURRENT is 1.
 Otherwise CURRENT_SET reads 0 and CURRENT_SLOT keeps the slot that was last current
 (0 after a core reset).
 
@@ -198,19 +213,24 @@ Core reset (``rst_n``)
 
   On the AXI4-Lite side the slave keeps running. Within three ``cfg_clk`` cycles of
   the reset its READY signals are low. An access that the slave had passed to the core
-  and that the core had not acknowledged ends with SLVERR (read data 0). An access
-  already acknowledged ends normally. Because the slave passes an access to the core as
-  soon as it is accepted, an access that meets the reset within a cycle or two may end
-  either way, so software treats an OKAY that overlaps a core reset like any other
-  access made before the reset. Accesses are taken again once the core has left
-  reset.
+  and that the core had not acknowledged ends with SLVERR (read data 0). It was not
+  performed after the reset, and only a mantissa write that ends so may have been
+  performed before it. An access already acknowledged ends with its normal response.
+  Because the slave passes an access to the core one cycle before its handshake, an
+  access that meets the reset may have been performed just before it, and a register
+  that it wrote is then back at its reset value. Software therefore treats an OKAY
+  that overlaps a core reset like any other access made before the reset. The core
+  raises ``link`` again once it has left reset and seen the request low for eight
+  ``clk`` cycles, and accesses are taken again once the slave sees it.
 
 AXI4-Lite reset (``cfg_rst_n``)
   Drops the slave's transaction without a response. The core keeps running, points
   and tiles included. An access that the core had already sampled may be performed or
   not, but always whole: a constant or a mantissa is either written completely or left
-  as it was. After the reset the slave takes accesses again as soon as the core has
-  seen the request low.
+  as it was. A write whose AWVALID and WVALID were high when the reset came may have
+  been performed although its handshake never took place, since the slave passes an
+  access to the core one cycle before the handshake. After the reset the slave takes
+  accesses again as soon as the core has seen the request low.
 
 Both together
   As a core reset, with the slave's transaction dropped.

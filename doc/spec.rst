@@ -14,7 +14,7 @@ longitude to the output grid, and the result leaves with its tag and four status
 bits.
 
 The block is one flat level, ``rawang_rpc``, on IHP SG13G2. It runs at 120 MHz in
-the slow corner (1.08 V, 125 C) and holds ten SRAM macros and 45,100 standard cells
+the slow corner (1.08 V, 125 C) and holds ten SRAM macros and 45,265 standard cells
 at two lanes after the flow's synthesis. The trial synthesis gave 45,233 at two lanes
 and 49,380 at four, and the requirements estimated about 32,000. Ports, registers and ordering rules are in :doc:`interface`, the chip-level
 requirements in :doc:`integration`.
@@ -246,8 +246,8 @@ product a cycle (13 products, about 16 cycles a point), and the eight-entry resu
 FIFO absorbs the bursts. A point is admitted to a context only while fewer than 12
 points are between admission and the result port, so the queue and the FIFO never
 overflow under back-pressure. With the four points that ``point_input`` holds, at most
-16 points lie between the point port and the result port. The sustained rate is measured over whole rotations:
-(t_last - t_first) / (n - 1) over at least 64 back-to-back results.
+16 points lie between the point port and the result port. The sustained rate is measured as
+(t_last - t_first) / (n - 1) over 64 intervals of whole rotations, after the loop has filled and before it drains.
 
 Configuration accesses to coefficient memory take both macro ports for one cycle.
 That cycle becomes a bubble. The evaluator issues no read in it, a valid bit marks the
@@ -326,7 +326,7 @@ own domain. Neither reset ever clears a register of the other domain directly. T
 slave passes each access to the core as a four-phase request and acknowledge, and each
 end samples the other's handshake signals through a two-stage synchronizer. The core
 also sends a ``link`` level, high once the core has left reset and seen the request
-low. The slave raises AWREADY, WREADY and ARREADY only while it sees ``link`` high, and
+low for eight ``clk`` cycles, which is longer than the slave's view of ``link`` can lag. The slave raises AWREADY, WREADY and ARREADY only while it sees ``link`` high, and
 the core performs a request only while it is out of reset and has seen the request low
 since. An address and data register of the slave are not reset, so a request that the
 core samples is complete and stable.
