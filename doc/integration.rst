@@ -111,14 +111,14 @@ edge. The block's static drop limit is 3% of the supply on each rail at the typi
 corner, which is the block's share of the chip's budget; the drop analysis of the
 sign-off feeds the grid at exactly those crossings (``signoff/feed_points.toml``).
 
-At the sustained workload of the testbench the block draws 33.6 mW at the typical
-corner (run full3), with the SRAMs' figures from their Liberty views. The static drop
-is 0.49% of the supply on VSS and 0.23% on VDD, against the block's share of 3% per rail.
+At the sustained workload of the testbench the block draws 34.3 mW at the typical
+corner (run full7), with the SRAMs' figures from their Liberty views. The static drop
+is 0.23% of the supply on VSS and 0.28% on VDD, against the block's share of 3% per rail.
 
 Scan
 ----
 
-The block has 5,444 scan flops in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
+The block has 5,447 scan flops in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 of 680 or 681 flops. Chain 5 starts on ``clk`` and passes to ``cfg_clk`` through one
 lockup latch, which is transparent while ``clk`` is low. The other chains stay on
 ``clk``. Every flip-flop is on a chain, and the SRAM macros are not scanned. In shift
@@ -222,9 +222,8 @@ included, with the block's own timing at the same corner and in the same mode. I
 fails on a figure that stands on one side only, and on a pin with neither an arc nor
 a bound, except the mode pins above and six inputs that nothing reads
 (``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``, ``cfg_wdata[31:30]``). On the layout of run
-full3 the largest differences were 2.1 ps (slow), 1.3 ps (typical) and 1.1 ps (fast)
-over 562 figures each, and 4.4 ps (shift slow) and 2.6 ps (shift fast) over 584 (see
-the record of the timing views in runs).
+full7 the largest differences were 3.1 ps (slow), 2.1 ps (typical) and 1.6 ps (fast)
+over 562 figures each, and 3.1 ps (shift slow) and 1.6 ps (shift fast) over 584.
 
 ECO 1: the RESULTS register
 ---------------------------
@@ -240,7 +239,7 @@ still rebuilds unchanged. For the chip:
   them. The LEF abstract of the ECO differs from the release's only in three antenna
   figures of ``scan_en``, whose port net the ECO routed again after the new flops'
   scan enables moved off it to buffered copies.
-- The scan chains have two more flops each, 682 or 683 flops a chain (5,460 in all),
+- The scan chains have two more flops each, 682 or 683 flops a chain (5,463 in all),
   with the same ports, the same lockup latch and the same shift protocol. The ECO's
   scan description gives the new lengths.
 - Software can read RESULTS. A write to it returns SLVERR, as for any read-only
@@ -304,16 +303,16 @@ layers, the reserved tracks, the TopMetal1 straps and the feed points of
   faster clock. The functional SDC of the hand-off has the grade's periods, and the
   reset ports' bound is 3.3 ns, half a core period.
 - A point reaches its context two cycles later than in release 1.2, so each result
-  leaves the result port two cycles later. The rate is unchanged in cycles (at most
-  160 cycles of ``clk`` a point at two lanes, about 1.07 us at 150 MHz, and 155.97 in
-  the workload of run fsign2), results keep the
-  order of their points, and the point port still holds at most four points.
+  leaves the result port two cycles later. The rate is unchanged in cycles (160
+  cycles of ``clk`` a point at two lanes, about 1.07 us at 150 MHz, and 160.00 in the
+  workload of run fsign3), results keep the order of their points, and the point port
+  still holds at most four points.
 - Inside the block the registers are clocked about 0.3 ns later than in release 1.2,
   because the SRAM clocks lead them by a nanosecond. The Liberty views carry this in
   their arcs, and the port budgets count from the registers' mean arrival as before.
 - The scan ports, protocol and shift timing are those of release 1.2. The chains are
-  stitched from the grade's placement: eight chains of 711 or 712 flops (5,693 in
-  all), with the one lockup latch between ``clk`` and ``cfg_clk`` on chain 5, as the
+  stitched from the grade's placement: eight chains of 712 flops (5,696 in
+  all), with the one lockup latch between ``clk`` and ``cfg_clk`` on chain 7, as the
   grade's scan description gives them.
 
 Low-power version (release 1.5)
@@ -326,11 +325,11 @@ straps and the feed points are those of release 1.2. For the chip:
 
 - Every output port is cycle for cycle that of release 1.2, so nothing changes in latency, rate or order. A unit
   test compares all outputs of both in every cycle of every testbench run.
-- The sustained workload takes 16.58 mW at the typical corner (run lpsign2), against 33.7 mW for release 1.2.
+- The sustained workload takes 17.50 mW at the typical corner (run lpsign4), against 34.47 mW for release 1.2 (run eco4).
   The chip's power and drop budgets for the block can be cut by half. The drop inside the block falls with it.
 - About 88% of the registers sit behind 55 clock gates, each opened by ``scan_mode`` in the shift mode, so the
   scan ports, protocol and shift timing are those of release 1.2. The chains are stitched from the version's
-  placement: eight chains of 688 or 689 flops (5,507 in all), with one lockup latch between ``clk`` and
+  placement: eight chains of 688 or 689 flops (5,510 in all), with one lockup latch between ``clk`` and
   ``cfg_clk``, as its scan description gives them.
 - The coefficient memory reads one macro a pass, so a coefficient access still costs the job one cycle, as in
   release 1.2.
@@ -346,8 +345,8 @@ Known limits
   the 40 ns cycle.
 - The netlist has no supply pins.
 - No chip-level router has been run against the LEF abstract.
-- The block holds 45,100 cells at synthesis, two lanes, so one point takes 156
+- The block holds 45,265 cells at synthesis, two lanes, so one point takes 160
   cycles of ``clk`` at the sustained rate.
-- The block's setup slack at the slow corner is +0.942 ns and its hold slack at the fast
-  corner +0.088 ns (run full3). The worst setup paths are single-cycle multipliers of the
+- The block's setup slack at the slow corner is +1.039 ns and its hold slack at the fast
+  corner +0.062 ns (run full7). The worst setup paths are single-cycle multipliers of the
   monomial generator and the lanes.

@@ -1,11 +1,12 @@
 Releases
 ========
 
-Rawang-RPC has been released six times. Releases 1.0 and 1.1 are the frozen block ``rawang_rpc`` at
+Rawang-RPC has been released seven times. Releases 1.0 and 1.1 are the frozen block ``rawang_rpc`` at
 120 MHz, and release 1.2 adds the RESULTS register to it as an ECO on the routed database of release 1.1.
 Releases 1.3 to 1.5 take the function of release 1.2 and lay it out afresh, in a smaller outline (1.3), at
-150 MHz (1.4) and in half the power (1.5). Each release is a sign-off level of its own, signed off by a
-recorded run and a release run of the sign-off command:
+150 MHz (1.4) and in half the power (1.5). Releases 1.0 to 1.5 are each a sign-off level of its own, signed
+off by a recorded run and a release run of the sign-off command. Release 1.6 repairs the core reset in the
+RTL that all five levels share and lays every level out again:
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,11 @@ recorded run and a release run of the sign-off command:
      - layout
      - sign-off run
      - release run, on commit
+   * - 1.6, core-reset repair
+     - all five
+     - full7, eco4, c12, fast5, lp5
+     - full7, eco4, compact3, fsign3, lpsign4
+     - none
    * - 1.5, low-power version
      - ``rawang_rpc_lp``
      - lp3, flow of ``1ab18e5``
@@ -46,11 +52,98 @@ recorded run and a release run of the sign-off command:
      - full3
      - rel1, ``c3dc38f`` (release commit ``0b0149a``)
 
-Each level's own checks pass as well (``make own-checks``, ``make eco-checks``, ``make VARIANT=compact
-own-checks``, ``make VARIANT=fast own-checks`` and ``make VARIANT=lp own-checks``). The frozen RTL is that
-of commit ``26be15f``. ECO 1 changes it only through its patch in ``eco/``, and the fast grade and the
-low-power version add their changes under the defines ``RAWANG_FAST`` and ``RAWANG_LP``, without which
-every module elaborates to the frozen netlist.
+The own checks of each level are ``make own-checks``, ``make eco-checks``, ``make VARIANT=compact
+own-checks``, ``make VARIANT=fast own-checks`` and ``make VARIANT=lp own-checks``. The RTL of release 1.1
+is that of commit ``4135f29`` (until release 1.5, that of ``26be15f``). ECO 1 changes it only through its
+patch in ``eco/``, and the fast grade and the low-power version add their changes under the defines
+``RAWANG_FAST`` and ``RAWANG_LP``, without which every module elaborates to the netlist of release 1.1.
+
+Release 1.6: the core-reset repair
+----------------------------------
+
+Two defects of the RTL were in every level, and release 1.6 repairs both in commit ``4135f29``. An access
+to the configuration port that met a one-cycle core reset could end with SLVERR and still be performed
+after the reset, because the core raised its link before the slave could see it low. The core now raises
+the link only after eight cycles with the request seen low. A core reset near the end of a coefficient
+write could move the macros' enable, write enable and address in mid-cycle and write a wrong word, so the
+registers that drive them take the core reset at a clock edge now. The interface text states the outcome
+(an access that ends with SLVERR after a core reset was not performed after it), and two unit tests that
+failed on the RTL before the repair pass on it (:doc:`../runs/core_reset`).
+
+Every level was laid out again from the repaired RTL. The flow changed in five points that the new
+layouts showed. The die is now a setting, the released 1826.40 x 1220.94 um, since the repaired cells
+would have sized release 1.1's outline 0.48 um wider. The repair stage, which release 1.1 now runs too,
+moves a clock trunk off an SRAM shape or a supply wire that it passed at single spacing, routes a trunk
+that the router left on Metal2 and Metal3 again on the trunk layers, and in the compact derivative repairs
+setup to a margin of 0.6 ns for sign-off's maximum RC. The testbench's workload now takes the rate over 64
+intervals of whole rotations, and every level gives exactly 160.00 cycles a point (320 lane cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout, GDS sha256
+     - sign-off run
+     - setup (slow), hold (fast)
+     - power, workload
+     - own checks
+   * - ``rawang_rpc``
+     - full7, ``0ff717b5...``
+     - full7, PASS (30 passed)
+     - +1.039 ns, +0.062 ns
+     - 34.33 mW
+     - 18 passed
+   * - ``rawang_rpc_eco``
+     - eco4, ``ad10bd18...``
+     - eco4, FAIL on goals (30 passed)
+     - +0.809 ns, +0.063 ns
+     - 34.47 mW
+     - 7 passed (ECO checks)
+   * - ``rawang_rpc_compact``
+     - c12, ``f86b90ce...``
+     - compact3, PASS (30 passed)
+     - +0.685 ns, +0.081 ns
+     - 34.23 mW
+     - 15 passed
+   * - ``rawang_rpc_fast``
+     - fast5, ``67663369...``
+     - fsign3, PASS (30 passed)
+     - +0.135 ns, +0.060 ns (6.666 ns)
+     - 45.02 mW
+     - 17 passed
+   * - ``rawang_rpc_lp``
+     - lp5, ``4a665fc0...``
+     - lpsign4, PASS (30 passed)
+     - +0.701 ns, +0.064 ns
+     - 17.50 mW (at most 28.0)
+     - 16 passed
+
+.. figure:: ../runs/full7_layout.png
+   :alt: Finished layout of rawang_rpc at release 1.6, with the floorplan of release 1.1
+
+   Layout of release 1.1 at release 1.6 (run full7), drawn by ``make picture``.
+
+Each run is ``signoff run --record``, which renewed the figures of ``runs/signoff.csv``. No release run
+(``--release``) was made on release 1.6. The power of every level rose by 2 to 6% against its earlier record,
+with the longer workload and the new layouts.
+
+Open on release 1.6:
+
+- ECO 1 on full7 routes 256 nets again against its goal of 255, because two hold delay cells on the scan
+  hops of ``result_count[12]`` and ``[14]`` took a second routing round. The goal stays, the miss stands in
+  ``signoff/pending``, and release 1.2 is not signed off at 1.6.
+- The compact derivative's setup rests on the repair stage's margin of 0.6 ns (65 buffers), because
+  sign-off's maximum RC reads its long read-mux wires about 0.6 ns worse than the flow's extraction.
+- Every level's draw leaves the same five survivors (19, 97, 99, 100 and 108 in full7). The unit tests
+  catch the two new ones (the monomial generator's gate probe and the link's hold at the port), and the
+  other three keep their earlier answers.
+- ``flow/cts.tcl`` and ``flow/repair.tcl`` give the trunk nets their layer range with the router's own
+  command, which belongs behind ``tools/``.
+- The repair stage routes a trunk that the router left below Metal4 (``clknet_5_6_0_clk`` of the compact layout) again
+  without the trunk rule and restores the rule afterwards, so the double spacing of such a trunk rests on
+  the stage's neighbour rounds and on ``make check-rules``, not on the router.
+- The open items of releases 1.1 to 1.5 below stand, with the figures of the new layouts where the README
+  gives them.
 
 Release 1.5: the low-power version
 ----------------------------------
@@ -118,8 +211,8 @@ flow of commit ``1ab18e5``, :doc:`../runs/lp_signoff`), unless the row names a m
      - ``make lp-unit``
    * - sustained rate
      - at most 320 lane cycles a point
-     - 155.97 cycles at 2 lanes, 311.94 lane cycles
-     - lpsign2, bench ``workload``
+     - 160.00 cycles at 2 lanes, 320 lane cycles
+     - rate15, bench ``workload``
    * - elevation lookup latency
      - at most 9 cycles
      - 9 cycles
@@ -277,8 +370,8 @@ signoff/rawang_rpc_fast.toml --record`` on layout fast4, built on commit ``0238b
      - fsign2
    * - sustained rate
      - at most 320 lane cycles a point
-     - 155.97 cycles at 2 lanes, 311.94 lane cycles
-     - fsign2, bench ``workload`` at 6.666 ns
+     - 160.00 cycles at 2 lanes, 320 lane cycles
+     - rate14, bench ``workload`` at 6.666 ns
    * - elevation lookup latency
      - at most 9 cycles
      - 9 cycles
@@ -433,8 +526,8 @@ TARGET`` runs each own check.
      - compact1
    * - sustained rate
      - 320 / lanes cycles a point
-     - 155.97 cycles at 2 lanes, 311.94 lane cycles
-     - compact1, bench ``workload``
+     - 160.00 cycles at 2 lanes, 320 lane cycles
+     - rate13, bench ``workload``
    * - static IR drop, each rail
      - 3%
      - 0.285% (VDD), 0.253% (VSS), fed every 150 um
@@ -637,8 +730,8 @@ documents (``f2acafb``, integration notes and specification), and no layout inpu
      - full4
    * - sustained rate
      - 320 / lanes cycles a point
-     - 155.97 cycles at 2 lanes, 311.94 lane cycles
-     - full4, bench ``workload``
+     - 160.00 cycles at 2 lanes, 320 lane cycles
+     - rate11, bench ``workload``
    * - elevation lookup latency
      - at most 9 cycles
      - 9 cycles
@@ -717,8 +810,8 @@ Open on release 1.1:
 
 - The block holds 45,100 cells at synthesis with two lanes, 41% above the requirements' estimate of 32,000
   (the trial synthesis of the RTL gave 45,233 at two lanes and 49,380 at four, :doc:`../runs/synthesis`).
-  The sizing rule picked two lanes, which halves the point rate against four lanes and still meets the
-  limit of 320 lane cycles a point.
+  The sizing rule picked two lanes, which halves the point rate against four lanes and meets the limit of
+  320 lane cycles a point exactly.
 - Four mutants survive sign-off's draw, which still passes its bars (28 of 30, 18 of 20), and none changes a
   port. Mutant 9 is proved equivalent, mutants 99 and 100 cannot be reached under the in-flight limit and the
   spacing of divisions, and mutant 19 only adds reads, which the unit tests' probes catch

@@ -226,3 +226,59 @@ otherwise. Area is standard-cell area without fill.
      - 1 track (last iterations)
      - 0
      - 756,739
+   * - :doc:`core_reset`, rate11 to rate15
+     - every level's RTL before the core-reset repair (``c17536e``) with the corrected workload
+     - sign-off bench (``--only design,bench``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`core_reset`, full5 to full7, eco2 to eco4, c9 to c12, lp4 and lp5
+     - the repaired RTL (``4135f29``); the layouts that a flow change replaced
+     - GDS; full5, eco2 and lpsign3 signed off (PASS); c9, c10, lp4 and full6 failed the manufacturability check; c11 failed setup (compact2, -0.165)
+     - see the record
+     - see the record
+     - as below
+     - 0 router violations
+     - not recorded
+   * - :doc:`core_reset`, full7
+     - release 1.1 at release 1.6, repaired RTL, fixed die (commit ``48ec9c3``)
+     - GDS, full sign-off with ``--record``
+     - +1.039 (sign-off)
+     - +0.062 (sign-off; shift +0.062)
+     - 0 (global route)
+     - 0
+     - 764,131
+   * - :doc:`core_reset`, eco4
+     - ECO 1 on full7
+     - full sign-off of the ECO's configuration with ``--record``
+     - +0.809 (sign-off)
+     - +0.063 (sign-off; shift +0.063)
+     - n/a
+     - 0
+     - 766,007
+   * - :doc:`core_reset`, compact3
+     - compact derivative, layout c12
+     - GDS, full sign-off with ``--record``
+     - +0.685 (sign-off)
+     - +0.081 (sign-off; shift +0.081)
+     - 1,222 tracks (global route)
+     - 0
+     - 767,248
+   * - :doc:`core_reset`, fsign3
+     - fast grade, layout fast5
+     - GDS, full sign-off with ``--record``
+     - +0.135 (sign-off)
+     - +0.060 (sign-off; shift +0.060)
+     - 3 tracks (global route)
+     - 0
+     - 794,103
+   * - :doc:`core_reset`, lpsign4
+     - low-power version, layout lp5, 17.50 mW
+     - GDS, full sign-off with ``--record``
+     - +0.701 (sign-off)
+     - +0.064 (sign-off; shift +0.065)
+     - 2 tracks (global route)
+     - 0
+     - 758,661
