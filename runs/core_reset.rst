@@ -177,8 +177,11 @@ ECO 1 on full7 (eco4) added 100 cells (88 patch, 10 repair buffers and two hold 
 cells on its scan hops, which reached +0.029 ns in shift at the fast corner after
 routing), moved none, and routed 256 nets again, one over its goal of 255. The two delay
 cells and their second routing round make the difference: the same patch on full5
-(eco2) routed 200 nets again. The miss stands in ``signoff/pending``, and eco4's verdict
-is FAIL on that goal alone.
+(eco2) routed 200 nets again. Padding hold on the global routes instead, so that the delay
+cells are routed in the first round (run eco5, not signed off), made it worse: 182 existing
+nets changed and 100 new ones in the DEF, against 159 and 100 for eco4 by the same count,
+which sign-off's figure of 256 follows within three. That change was taken back. The miss
+stands in ``signoff/pending``, and eco4's verdict is FAIL on that goal alone.
 
 Not run: no release run (``--release``) was made on these layouts, and the probes and
 the new unit tests run on the RTL only.
