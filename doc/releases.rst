@@ -20,7 +20,7 @@ RTL that all five levels share and lays every level out again:
      - all five
      - full7, eco4, c12, fast5, lp5
      - full7, eco4, compact3, fsign3, lpsign4
-     - none
+     - rel4, crel2, lprel3 on ``5f7e644``, frel3 on ``92e05fd``
    * - 1.5, low-power version
      - ``rawang_rpc_lp``
      - lp3, flow of ``1ab18e5``
@@ -123,8 +123,9 @@ intervals of whole rotations, and every level gives exactly 160.00 cycles a poin
 
    Layout of release 1.1 at release 1.6 (run full7), drawn by ``make picture``.
 
-Each run is ``signoff run --record``, which renewed the figures of ``runs/signoff.csv``. No release run
-(``--release``) was made on release 1.6. The power of every level rose by 2 to 6% against its earlier record,
+Each run is ``signoff run --record``, which renewed the figures of ``runs/signoff.csv``. The release runs
+rel4, crel2, frel3 and lprel3 (``signoff run --release``) gave SIGNOFF PASS (32 passed) with their eleven
+faults planted and caught. ECO 1 has no release run at 1.6, since its goal miss is open. The power of every level rose by 2 to 6% against its earlier record,
 with the longer workload and the new layouts.
 
 Open on release 1.6:

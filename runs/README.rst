@@ -282,3 +282,11 @@ otherwise. Area is standard-cell area without fill.
      - 2 tracks (global route)
      - 0
      - 758,661
+   * - :doc:`core_reset`, rel4, crel2, frel2, frel3 and lprel3
+     - release runs of full7, c12, fast5 and lp5
+     - full sign-off with ``--release``, eleven planted faults each; frel2 failed one fault (views older than the settings)
+     - as the record runs
+     - as the record runs
+     - n/a
+     - 0
+     - as the record runs

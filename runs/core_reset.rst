@@ -183,5 +183,28 @@ nets changed and 100 new ones in the DEF, against 159 and 100 for eco4 by the sa
 which sign-off's figure of 256 follows within three. That change was taken back. The miss
 stands in ``signoff/pending``, and eco4's verdict is FAIL on that goal alone.
 
-Not run: no release run (``--release``) was made on these layouts, and the probes and
-the new unit tests run on the RTL only.
+Release runs
+------------
+
+``signoff run --release`` on commit ``5f7e644`` gave SIGNOFF PASS (32 passed) for release
+1.1 (rel4), the compact derivative (crel2) and the low-power version (lprel3), each with
+its eleven faults planted and caught and its record matched. The fast grade's run frel2
+failed one fault::
+
+    FAIL  faults       10 of 11 items passed, 293 s
+            fail fast_shift_view_as_slow: the command exited with 0 and did not print 'check_model: FAIL shift_slow: '
+
+The grade's views were older than ``flow/settings.tcl`` (the die setting), because its
+layout had come out the same bytes and its views were not built again, so ``make
+check-model`` in the fault's copy built them anew and undid the planted view. The views
+built again equal those under ``handoff/fast`` (``92e05fd``), and frel3 on that commit
+passed: SIGNOFF PASS (32 passed), eleven faults caught. ECO 1 has no release run, since its goal miss is open. The runs note
+that the kit's extra DRC rules are not run at a release of over 10,000 cells; the record
+runs ran them and passed.
+
+A clean clone of ``48ec9c3`` rebuilt all five layouts to the same GDS sums
+(``0ff717b5``, ``ad10bd18``, ``f86b90ce``, ``67663369`` and ``4a665fc0``). CI
+(``.ci/run`` with an empty HOME in a fresh clone of ``44b1550``) passed 25 of 25 steps
+in 13.0 minutes.
+
+Not run: the probes and the new unit tests run on the RTL only.
