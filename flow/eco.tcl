@@ -298,12 +298,23 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# Legalization moves new cells alone: every start cell is locked around it.
+# Legalization moves new cells alone: every start cell is locked around it. A new cell lands in a gap
+# between routed cells, and the router reaches its pins on Metal2 beside their wires: most violations of
+# the first routing pass are Metal2 shorts within a few microns of a new cell, and each is cured by moving
+# routed neighbours, which counts against the ECO's rerouted nets. One free site on each side of every
+# new cell gives those pins room (runs/eco_reroute.rst).
+set new_cell_padding_sites 1
 proc legalize {label} {
-    global start_status block
+    global start_status block new_cell_padding_sites
     foreach inst [$block getInsts] {
         if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
     }
+    set new_cells [lmap inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} continue
+        set inst
+    }]
+    set_placement_padding -instances [lmap inst $new_cells {$inst getName}] \
+        -left $new_cell_padding_sites -right $new_cell_padding_sites
     detailed_placement
     foreach inst [$block getInsts] {
         if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus [dict get $start_status [$inst getName]] }
