@@ -33,20 +33,20 @@ rawang_rpc_compact,timed_endpoints,25892
 rawang_rpc_compact,wire_length_um,2.53666e+06
 rawang_rpc_eco,bench_lanes,2
 rawang_rpc_eco,bench_point_interval,160
-rawang_rpc_eco,cell_area_um2,766007
+rawang_rpc_eco,cell_area_um2,766012
 rawang_rpc_eco,core_area_um2,2.18379e+06
 rawang_rpc_eco,die_area_um2,2.22992e+06
 rawang_rpc_eco,excepted_endpoints,44
 rawang_rpc_eco,exceptions,10
-rawang_rpc_eco,hold_slack_ns,0.062641
+rawang_rpc_eco,hold_slack_ns,0.061936
 rawang_rpc_eco,lane_cycles_per_point,320
 rawang_rpc_eco,max_delays_ns,20
 rawang_rpc_eco,period_ns,8.333
-rawang_rpc_eco,power_mw,34.4731
-rawang_rpc_eco,setup_slack_ns,0.808997
+rawang_rpc_eco,power_mw,34.4725
+rawang_rpc_eco,setup_slack_ns,0.921044
 rawang_rpc_eco,synth_cells,45257
 rawang_rpc_eco,timed_endpoints,25892
-rawang_rpc_eco,wire_length_um,2.62374e+06
+rawang_rpc_eco,wire_length_um,2.62387e+06
 rawang_rpc_fast,bench_lanes,2
 rawang_rpc_fast,bench_point_interval,160
 rawang_rpc_fast,cell_area_um2,794103
