@@ -325,7 +325,7 @@ straps and the feed points are those of release 1.2. For the chip:
 
 - Every output port is cycle for cycle that of release 1.2, so nothing changes in latency, rate or order. A unit
   test compares all outputs of both in every cycle of every testbench run.
-- The sustained workload takes 17.50 mW at the typical corner (run lpsign4), against 34.47 mW for release 1.2 (run eco4).
+- The sustained workload takes 17.50 mW at the typical corner (run lpsign4), against 34.47 mW for release 1.2 (run esign6).
   The chip's power and drop budgets for the block can be cut by half. The drop inside the block falls with it.
 - About 88% of the registers sit behind 55 clock gates, each opened by ``scan_mode`` in the shift mode, so the
   scan ports, protocol and shift timing are those of release 1.2. The chains are stitched from the version's

@@ -18,9 +18,9 @@ RTL that all five levels share and lays every level out again:
      - release run, on commit
    * - 1.6, core-reset repair
      - all five
-     - full7, eco4, c12, fast5, lp5
-     - full7, eco4, compact3, fsign3, lpsign4
-     - rel4, crel2, lprel3 on ``5f7e644``, frel3 on ``92e05fd``
+     - full7, eco6, c12, fast5, lp5
+     - full7, esign6, compact3, fsign3, lpsign4
+     - rel4, crel2, lprel3 on ``5f7e644``, frel3 on ``92e05fd``, erel1 on ``672ddef``
    * - 1.5, low-power version
      - ``rawang_rpc_lp``
      - lp3, flow of ``1ab18e5``
@@ -94,9 +94,9 @@ intervals of whole rotations, and every level gives exactly 160.00 cycles a poin
      - 34.33 mW
      - 18 passed
    * - ``rawang_rpc_eco``
-     - eco4, ``ad10bd18...``
-     - eco4, FAIL on goals (30 passed)
-     - +0.809 ns, +0.063 ns
+     - eco6, ``72cb46ac...``
+     - esign6, PASS (31 passed)
+     - +0.921 ns, +0.062 ns
      - 34.47 mW
      - 7 passed (ECO checks)
    * - ``rawang_rpc_compact``
@@ -125,14 +125,19 @@ intervals of whole rotations, and every level gives exactly 160.00 cycles a poin
 
 Each run is ``signoff run --record``, which renewed the figures of ``runs/signoff.csv``. The release runs
 rel4, crel2, frel3 and lprel3 (``signoff run --release``) gave SIGNOFF PASS (32 passed) with their eleven
-faults planted and caught. ECO 1 has no release run at 1.6, since its goal miss is open. The power of every level rose by 2 to 6% against its earlier record,
-with the longer workload and the new layouts.
+faults planted and caught; erel1, ECO 1's, gave SIGNOFF PASS (32 passed), with no fault listed for that level.
+The power of every level rose by 2 to 6% against its earlier record, with the longer workload and the new
+layouts.
+
+ECO 1 on full7 first routed 256 nets again (eco4), one over its goal of 255. Most of the nets that moved were
+routed neighbours that the router pushed aside at the pins of new cells, which legalization had put into
+gaps between routed cells. The ECO stage now keeps one free site on each side of every new cell (commit
+``0ea6f76``), and layout eco6 routes 244 nets again (:doc:`../runs/eco_reroute`).
 
 Open on release 1.6:
 
-- ECO 1 on full7 routes 256 nets again against its goal of 255, because two hold delay cells on the scan
-  hops of ``result_count[12]`` and ``[14]`` took a second routing round. The goal stays, the miss stands in
-  ``signoff/pending``, and release 1.2 is not signed off at 1.6.
+- ECO 1's rerouted nets (244 against at most 255) vary with the router's seed by about 14 nets, and one
+  seed of four gave about 257; a new router version could take the count over the goal again.
 - The compact derivative's setup rests on the repair stage's margin of 0.6 ns (65 buffers), because
   sign-off's maximum RC reads its long read-mux wires about 0.6 ns worse than the flow's extraction.
 - Every level's draw leaves the same five survivors (19, 97, 99, 100 and 108 in full7). The unit tests

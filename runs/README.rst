@@ -282,6 +282,14 @@ otherwise. Area is standard-cell area without fill.
      - 2 tracks (global route)
      - 0
      - 758,661
+   * - :doc:`eco_reroute`, eco6, esign6 and erel1
+     - ECO 1 on full7, new cells padded one site (commit ``0ea6f76``); 244 nets rerouted
+     - full sign-off with ``--record`` (eco6 failed only on a stale pending row; esign6 PASS) and with ``--release`` (erel1 PASS)
+     - +0.921 (sign-off)
+     - +0.062 (sign-off; shift +0.062)
+     - n/a
+     - 0
+     - 766,012
    * - :doc:`core_reset`, rel4, crel2, frel2, frel3 and lprel3
      - release runs of full7, c12, fast5 and lp5
      - full sign-off with ``--release``, eleven planted faults each; frel2 failed one fault (views older than the settings)

@@ -183,6 +183,10 @@ nets changed and 100 new ones in the DEF, against 159 and 100 for eco4 by the sa
 which sign-off's figure of 256 follows within three. That change was taken back. The miss
 stands in ``signoff/pending``, and eco4's verdict is FAIL on that goal alone.
 
+That account of the cause was wrong: the second routing round moved one net. Most of the moved
+nets were routed neighbours pushed aside at the pins of the new cells; :doc:`eco_reroute`
+records the analysis and layout eco6, which meets the goal with 244.
+
 Release runs
 ------------
 

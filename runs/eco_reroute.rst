@@ -106,8 +106,22 @@ Result
 ``flow/eco.tcl`` (commit ``0ea6f76``) pads every new cell with one free site each side in
 each legalization of the stage. eco6, the stage at that commit on full7: 100 cells added
 (88 patch, 10 repair, 2 hold delay), none moved, 0 router violations, 148 release nets
-changed (72 with changed pins, 76 moved) and 100 new. Sign-off of eco6 is recorded in
-the README and ``runs/README.rst``.
+changed (72 with changed pins, 76 moved) and 100 new. GDS sha256 ``72cb46ac...``.
+
+Sign-off of eco6, each run on the same build:
+
+- eco6 (``--record``, commit ``1e82a97``): every check passed but goals, which failed only
+  because the pending row for ``nets_rerouted`` no longer covered a miss (244, at most 255).
+  The row was removed (``672ddef``).
+- esign6 (``--record``, commit ``672ddef``): SIGNOFF PASS (31 passed); setup +0.921 ns
+  (slow), hold +0.062 ns (fast), 34.47 mW, 100 cells added, none moved, 244 nets rerouted.
+- erel1 (``--release``, commit ``672ddef``): SIGNOFF PASS (32 passed), record matched; the
+  ECO's configuration lists no fault.
+- ``make eco-checks``: 7 passed, 0 failed.
+
+By sign-off's count (the changed release nets plus the new ones, less three or four), the
+seeds of the adopted stage give about 244, 256, 243 and 243: one seed of four is over the
+goal, so the margin is no larger than the spread of the router.
 
 Not done: the clock leaves of the far flops stay 260 to 340 um away, since the tree is kept
 and every nearer leaf is full; the hold delay cells are still found only after extraction

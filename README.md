@@ -57,21 +57,23 @@ the row names another run or a make target. Its own checks (`make own-checks`) p
 
 Release 1.6 laid out every level again from the repaired RTL. Each row gives its
 sign-off run on the new layout (`signoff run --record`) and its release run
-(`signoff run --release`, eleven faults planted and caught), and its own checks passed.
-ECO 1 has no release run at 1.6, since its goal miss is open. Release 1.0 (runs full3 and rel1) was the
-first sign-off of `rawang_rpc`, and releases 1.1 to 1.5 were signed off by a recorded
-run and a release run each ([doc/releases.rst](doc/releases.rst)).
+(`signoff run --release`, eleven faults planted and caught; ECO 1's configuration lists
+none), and its own checks passed. Release 1.0 (runs full3 and rel1) was the first
+sign-off of `rawang_rpc`, and releases 1.1 to 1.5 were signed off by a recorded run and
+a release run each ([doc/releases.rst](doc/releases.rst)).
 
 | level | first release | what it is | layout at 1.6 | sign-off and release runs | headline against the bar | GDS sha256 | state at 1.6 |
 |---|---|---|---|---|---|---|---|
 | `rawang_rpc` | 1.1 | the released block, 120 MHz | full7 | full7, PASS (30 passed); rel4, PASS (32) | setup +1.039 ns at 8.333 ns | `0ff717b5...` | signed off |
-| `rawang_rpc_eco` | 1.2 | ECO 1, the RESULTS register, on 1.1's routed database | eco4 | eco4, FAIL on goals (30 passed) | 100 cells added (88 patch, 10 repair, 2 hold), goal at most 125; setup +0.809 ns | `ad10bd18...` | not signed off: 256 nets routed again, goal 255 (pending) |
+| `rawang_rpc_eco` | 1.2 | ECO 1, the RESULTS register, on 1.1's routed database | eco6 | esign6, PASS (31 passed); erel1, PASS (32) | 100 cells added (88 patch, 10 repair, 2 hold), at most 125; 244 nets routed again, at most 255; setup +0.921 ns | `72cb46ac...` | signed off |
 | `rawang_rpc_compact` | 1.3 | release 1.2's function in 85% of the die | c12 | compact3, PASS (30 passed); crel2, PASS (32) | die 1,890,380 um2, at most 1,900,000; setup +0.685 ns | `f86b90ce...` | signed off |
 | `rawang_rpc_fast` | 1.4 | release 1.2's function at 150 MHz | fast5 | fsign3, PASS (30 passed); frel3, PASS (32) | setup +0.135 ns at 6.666 ns | `67663369...` | signed off |
 | `rawang_rpc_lp` | 1.5 | release 1.2's function in half its power | lp5 | lpsign4, PASS (30 passed); lprel3, PASS (32) | 17.50 mW in the workload, at most 28.0 mW | `4a665fc0...` | signed off |
 
 The figures come from commit `48ec9c3`, whose flow (that of commit `fa0b856`) built
-each layout to its GDS sum. The own checks are `make own-checks`, `make eco-checks` and
+each layout to its GDS sum, except ECO 1's: its layout eco6 is the ECO stage of commit
+`0ea6f76` on full7, and its runs esign6 and erel1 ran on commit `672ddef`
+([runs/eco_reroute.rst](runs/eco_reroute.rst)). The own checks are `make own-checks`, `make eco-checks` and
 `make VARIANT=compact|fast|lp own-checks`. The RTL of release 1.1 is that of commit
 `4135f29`. ECO 1 changes it only through its patch in `eco/`, and the fast grade and
 the low-power version change it under the defines `RAWANG_FAST` and `RAWANG_LP`,
@@ -83,7 +85,6 @@ Each stays listed until it is closed.
 
 Release 1.6, all levels:
 
-- ECO 1 has no release run at release 1.6.
 - At every level the draw leaves the same five survivors (numbered 19, 97, 99, 100 and 108 in full7): the monomial generator's gate enable and the link's hold count are new, and the unit tests catch both; the other three keep their answers ([runs/core_reset.rst](runs/core_reset.rst), [runs/mutants.rst](runs/mutants.rst)).
 - `flow/cts.tcl` and `flow/repair.tcl` give the trunk nets their layer range with the router's own command, which belongs behind `tools/` ([tools/README.rst](tools/README.rst)).
 - The repair stage routes a trunk that the router left below Metal4 again without the trunk rule and restores the rule afterwards; the double spacing of such a trunk then rests on the neighbour rounds and `make check-rules`, not on the router (compact layouts c11 and c12, [runs/core_reset.rst](runs/core_reset.rst)).
@@ -99,7 +100,7 @@ Release 1.1, `rawang_rpc`:
 
 Release 1.2, `rawang_rpc_eco`:
 
-- ECO 1 on full7 routes 256 nets again against its goal of 255: two hold delay cells on the scan hops of `result_count[12]` and `[14]` took a second routing round. The miss stands in `signoff/pending`, and release 1.2 is not signed off at 1.6 ([runs/core_reset.rst](runs/core_reset.rst)).
+- ECO 1 on full7 routes 244 nets again against its goal of 255, with 11 to spare; with the router's seed changed, the same stage routes about 243 to 257 by the same count, one seed of four over the goal, so a new router version could take it over again ([runs/eco_reroute.rst](runs/eco_reroute.rst)).
 - The patch script's own proof has no failing case; the ECO netlist's equivalence check stands behind it ([runs/eco1_rectification.rst](runs/eco1_rectification.rst)).
 
 Release 1.3, `rawang_rpc_compact`:
