@@ -1,5 +1,5 @@
 ECO 1's rerouted nets on release 1.1 at release 1.6 (eco6)
-=========================================================
+==========================================================
 
 ECO 1 on the layout full7 (run eco4) routed 256 nets again against the goal of 255. This
 record finds where those nets came from, and the change to the ECO stage that eco6 and
@@ -27,15 +27,17 @@ Where the moved nets come from
 
 The ECO stage was run again outside the build with its DEF written after each routing
 round. The first detailed-routing round makes 86 of the 87; the round that routes the two
-hold delay cells one more; the last pass none. So the delay cells and their second round,
-which the record of eco4 had named as the cause, cost one net.
+hold delay cells one more; the last pass none. So the second round, which the record of
+eco4 had named as the cause, moved one neighbour; the delay cells' own nets (two new, two
+split) would count in any round.
 
 The first routing pass was stopped after its first iteration (``-droute_end_iter 0
--quick``; 83 markers after that iteration) and the markers that it left read: 95 markers, 80 of them Metal2 shorts or spacing between a
-net of the patch and a routed neighbour, 86 of the 95 within 6 um of a new cell. A new cell
-is legalized into a gap between routed cells, and the router reaches its pins on Metal2
-beside their wires; each marker is cured by moving the neighbours' wires, and each
-neighbour moved counts as a rerouted net.
+-quick``; 83 markers after that iteration), and the 95 markers that it left were read: 86 on
+Metal2 (73 shorts, 12 spacing, one notch), 65 of those between a net that the ECO touches
+and an untouched routed neighbour; 78 of the 95 lie within 6 um of the origin of a new
+cell. A new cell is legalized into a gap between routed cells, and the router reaches its
+pins on Metal2 beside their wires; each marker is cured by moving the neighbours' wires,
+and each neighbour moved counts as a rerouted net.
 
 Long new wires play a smaller part: the long clock-leaf wires to
 seven of the new flops (leaves 260 to 340 um away, because every nearer leaf within the
