@@ -120,6 +120,10 @@ Sign-off of eco6, each run on the same build:
 - erel1 (``--release``, commit ``672ddef``): SIGNOFF PASS (32 passed), record matched; the
   ECO's configuration lists no fault.
 - ``make eco-checks``: 7 passed, 0 failed.
+- ``make eco-gds`` in a fresh clone of ``7851c7e`` with an empty build folder rebuilt
+  full7 and eco6 to the same GDS sha256 (``72cb46ac...``).
+- ``.ci/run`` with an empty HOME in a fresh clone of ``7851c7e``: 25 passed, 0 failed in
+  11.3 minutes.
 
 By sign-off's count (the changed release nets plus the new ones, less three or four), the
 seeds of the adopted stage give about 244, 256, 243 and 243: one seed of four is over the
